@@ -26,7 +26,7 @@ Beam map and streams
 Each section descriptor is matched against the eight map entries. An entry
 matches when it is valid and its RU ID and beam ID equal the descriptor's.
 The lowest matching entry index is the section's stream. A section that
-matches no entry is unmapped: it is dropped with its samples and counted in
+matches no entry is unmapped. It is dropped with its samples and counted in
 ``CNT_UNMAPPED``. A malformed section (start PRB plus PRB count over 273) that
 is mapped is dropped with its samples and counted in ``CNT_MALFORMED``.
 Dropped sections change no other state.
@@ -65,8 +65,8 @@ configuration can be loaded and committed before traffic starts.
 
 A commit copies the map, the lane stream enables, the shifts and the beam IDs
 from pending to active. With ``COMMIT[0]`` set it also swaps the weight
-pages: the loading page becomes active and the old active page becomes the
-loading page, with its contents unchanged. With ``COMMIT[0]`` clear the active
+pages. The loading page becomes active, and the old active page becomes the
+loading page with its contents unchanged. With ``COMMIT[0]`` clear the active
 page stays.
 
 Streams, symbols and progress
@@ -174,6 +174,398 @@ synchronized acknowledge is low. The core's settings and traffic are not
 affected.
 
 In the first cycle after either reset ends, the port of that domain may
-transfer: a descriptor, a sample or a register request presented then is
+transfer. A descriptor, a sample or a register request presented then is
 taken normally (the register request completes once the acknowledge
 handshake allows it).
+
+Implementation
+--------------
+
+The datapath runs on ``clk`` as one pipeline, and each lane holds a
+multiplier, an accumulator, a drain and two SRAMs. We build with ``LANES`` = 4.
+Every stage is sized to the budget derived under Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - I0
+     - ``bsc_ingress``
+     - Two-entry skid buffer on each west stream, so both readies come from
+       flip-flops
+   * - I1
+     - ``bsc_section_decode``
+     - Map lookup, range check, slot toggle and symbol change detection. One
+       section is decoded ahead of the one streaming, except across a slot
+       boundary
+   * - I2
+     - ``bsc_sequencer``
+     - Sample count, even and odd pairing, PRB, window slot (PRB mod 40),
+       subband (PRB / 18), bank address, weight fetch ahead of use
+   * - I3
+     - ``bsc_window``
+     - Stream progress and end flags, lane slots, completion, admission,
+       late and overrun decisions
+   * - B0
+     - ``bsc_lane``
+     - Lane input registers for sample, weight and control, gated by valid
+       and the lane enable
+   * - M1, M2
+     - ``bsc_cmul``
+     - 16 x 12 complex multiply in two stages, 29-bit I and Q
+   * - A1, A2
+     - ``bsc_accum``
+     - Read-modify-write of the 128-bit partial-sum word, four 32-bit adds
+   * - D0 to D2
+     - ``bsc_drain``
+     - Drain read, right shift, round half to even, saturation to 16 bits,
+       drain FIFO
+   * - E0
+     - ``bsc_egress``
+     - Round-robin over the lanes' drain FIFOs into a two-entry output skid
+       buffer
+
+Between I3 and B0 the sample passes a broadcast register in each lane
+channel. The fan-out to sixteen multiplier inputs and the multiplier are
+then on separate paths.
+
+Memories
+~~~~~~~~
+
+Each lane has one partial-sum SRAM and one weight SRAM from the ASAP7 kit,
+each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - Address
+     - Word
+   * - ``bsc_psum_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - slot x 6 + pair (240 of 256 words)
+     - [31:0] I even, [63:32] Q even, [95:64] I odd, [127:96] Q odd
+   * - ``bsc_weight_ram``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - [7] page, [6:4] stream, [3:0] subband
+     - [11:0] I, [23:12] Q, [31:24] unused
+
+The datapath reads the active weight page only at a section start and at a
+subband boundary, into a next-weight register ahead of use, so weight fetch
+never stalls ingress. Register port accesses to the weight bank take the
+cycles that fetches leave free.
+
+The kit's simulation models OR each write into the stored word and drive X
+after an idle cycle. With them a first contribution keeps the X bits of
+power-up, and a reloaded weight reads as the OR of the old and new values. We
+keep plain-write models of both macros in ``sim/`` with the kit's module names
+and ports, and use them in every simulation and in sign-off. A write stores
+the word, a read returns it after the next edge, and ``rd_out`` goes X after
+an edge with ``ce_in`` low. The RTL uses read data only in the cycle after
+the read, and the X behaviour of the models catches any other use.
+
+The kit's Liberty charges 1.345 pJ on every clock edge of a macro, whatever
+the chip enable does. At 1.125 GHz that is 3.0 mW per macro at idle as at
+full load, twice the 1.5 mW budget of a weight SRAM. Each wrapper therefore
+gates the macro's clock with its access enable.
+
+The kit ships only typical Liberty for both macros. We derate their cell
+delay by 10% at every corner, and every figure that rests on these views
+(SRAM read timing, SRAM power, IR drop) is an estimate.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+A subcarrier pair shares one partial-sum word. The even product waits in a
+register, and the odd sample triggers the word's read, timed so that the read
+data meets the odd product at A1. In the cycle after the read, A1 selects
+either the stored sums or zero (for a first contribution, from a touched bit
+per lane and slot), adds both halves and registers the result. The
+write-back in A2 follows on a fixed schedule and is deferred by one cycle when
+a read holds the port. A word's read to its write-back is therefore 3 or 4
+cycles. A gap in the sample stream inside a pair only delays the read, so the
+bound holds for any gaps.
+
+No forwarding path is needed. A word is read again at the earliest 12 samples
+later, at the next visit to its PRB, and a drain read waits for the PRB's last
+write-back. Assertions in the RTL check the 4-cycle bound and that no read
+meets a pending write of the same word.
+
+Drain and stalls
+~~~~~~~~~~~~~~~~
+
+A PRB drains once it is complete by the rules of the window and its last
+write-back has landed. Drain reads take bank cycles that ingress leaves free
+and never pre-empt a write-back. Each drained word carries its beam ID,
+symbol, PRB, pair and shift from the drain read onward, so a commit does not
+change a word already in flight.
+
+Ingress stalls on all lanes together in three cases:
+
+- A drain FIFO would otherwise run empty, and the drain takes a bank cycle
+  from ingress.
+- I3 waits for a window slot that an older PRB still holds (Function, Lanes
+  and the window).
+- I1 holds the descriptor of a new slot until the old symbol has drained and
+  an armed commit has applied. This costs one bubble per slot boundary.
+
+Egress
+~~~~~~
+
+E0 takes words round-robin from the lanes' drain FIFOs into the two-entry
+output skid buffer. The output register (64 data bits, 32 tag bits and
+``egr_valid``, 97 flip-flops) has no clock gate, because ``egr_ready``
+selects its load in the same cycle. ``egr_ready`` drives a two-level buffer
+tree and the 2:1 load mux of these flip-flops and nothing else. The skid
+entry and the arbiter use a registered copy.
+
+Clocks, resets and crossings
+----------------------------
+
+The west streams, the datapath, the egress port and all configuration state
+are in the ``clk`` domain. The ``cfg_clk`` domain holds only the register
+port's request, acknowledge and read-data flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - 27 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps
+     - 8 ps
+
+Only the register handshake crosses. The request level passes into ``clk``
+through a two-flop ``bsc_sync``, and the acknowledge level returns through a
+second one. Address and write data stay in ``cfg_clk`` flip-flops that are
+stable while the request level is high, and read data in ``clk`` flip-flops
+that are stable while the acknowledge level is high. After a configuration
+reset a new request starts only once the synchronized acknowledge is low, so
+a stale acknowledge cannot complete it.
+
+What each reset alone does is given under Resets in the Function section.
+Each reset is asserted asynchronously and released through a
+``bsc_reset_sync`` of its own domain. The flip-flops behind it use a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset, and datapath registers have no reset. In ``scan_mode`` the port reset
+bypasses the synchronizer so that the tester controls it.
+
+A reset flip-flop behind a closed clock gate would miss the reset, which at
+power-up leaves the map X and during held egress leaves ``egr_valid`` high. The
+synchronized reset is therefore ORed into the enable of every clock gate above
+a reset flip-flop, lane gates included. The gates open in the low phase after
+the reset arrives, and the flip-flops take it on a following edge. Each reset
+must stay asserted for at least 4 cycles of its clock, which covers this with
+margin, and the clock must run meanwhile. Each ready, ``egr_valid`` and
+``reg_ack`` is also ANDed after its flip-flop with the domain's synchronized
+reset. Without that, a ready flip-flop would stay high through the first edge
+after the reset is asserted and accept a transfer.
+
+The SRAM clock pins join the register clock tree, not a separate macro tree.
+
+Power
+-----
+
+Every register group is behind a ``bsc_clock_gate`` (an ASAP7 ICG with test
+enable) that its stage valid enables. Each lane has a lane gate above its
+stage gates. It closes only when no enabled stream is mapped to the lane and
+the lane holds no work, so an idle lane stops its whole subtree. The SRAM
+clocks are gated by access, and the egress output register is left ungated
+(see Egress). We aim at over 95% of flip-flops behind gates against the 90%
+target.
+
+Operand isolation comes from the gated input registers. A lane's B0
+registers hold their value when no sample feeds the lane, so the multiplier
+inputs do not toggle. No gates are placed on the multiplier inputs, because
+those paths are already near the period.
+
+Power is taken as standard-cell power at TT, 0.70 V, 25 C on the routed
+database, with activity from three testbench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Lanes in use
+     - Limit against ``workload``
+   * - ``workload``
+     - 8 streams, one symbol in 13-PRB sections, samples offered 13 of every
+       20 cycles (65%), ``egr_ready`` high
+     - 4
+     -
+   * - ``partial``
+     - 4 streams at the same rate per stream, samples offered 13 of every 40
+       cycles (32.5%)
+     - 2 (lanes 0 and 1)
+     - 45%
+   * - ``idle``
+     - configuration committed, about 20,000 cycles with no sections
+     - none
+     - 15%
+
+Back-to-back traffic is used only for the throughput figure. The measured
+ratios are recorded in ``runs/``.
+
+Scan
+----
+
+The flip-flops are replaced by SDFH scan flip-flops after the floorplan, and
+16 chains are stitched by location after the first global placement. Chains 0
+to 14 hold the ``clk`` domain and chain 15 the ``cfg_clk`` domain, so no chain
+crosses a clock. No chain ends on the first stage of a synchronizer. The SDFH
+cells of the kit have only an inverted output, so the data inverts at every
+stage of a chain. ``scan_out`` is tied low in the RTL and driven from the
+chain ends after stitching.
+
+With ``scan_mode`` high, the reset synchronizers are bypassed and ``scan_en``
+drives the test enable of every clock gate, so every flip-flop shifts. The
+SRAM chip enables are held low while ``scan_en`` is high, so shifting does not
+read or write a macro.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle with its long side running west to east, along
+the data flow. It is sized for 53% starting utilization of cells and SRAMs,
+and the floorplan script derives it from the synthesized netlist and
+``LANES``. The outline is fixed at RTL freeze.
+
+- The west column (about 28 um) holds ingress, decode, sequencer and window.
+  The register block and its crossing sit at its north end, under the
+  register pins.
+- The partial-sum SRAMs stand along the north edge in facing pairs (P0 MY,
+  P1 R0, P2 MY, P3 R0). Each pair faces a channel of about 36 um that holds
+  two lanes, with the SRAM pins toward the channel and each lane's
+  accumulator against its SRAM's pin edge. An odd lane gets a channel of its
+  own.
+- Each weight SRAM stands along the south edge under its partial-sum SRAM,
+  with its pins toward the same channel. If the core is under 130 um tall,
+  the weight SRAMs move into the south ends of the channels.
+- The broadcast and drain buses run west to east through the south band and
+  over the SRAMs on M5 to M7.
+- The east column (about 25 um) holds the drain arbiter and the egress
+  registers, against the east pins.
+
+Pins are grouped by interface on the edge that faces their partner, as
+listed in the integration notes (Pins). Signals use M1 to M7. The power grid
+has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7 vertical
+straps that are the block's supply pins. The M5 straps cross the SRAMs to
+reach their M4 supply pins. M8 and M9 are left for the chip's grid.
+
+Sizes and margins
+-----------------
+
+The figures below are plan estimates. Synthesis and placement replace them,
+and the run records in ``runs/`` give the measured values.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period at SS
+     - 889
+   * - Setup uncertainty
+     - 27
+   * - Clock to output, SDFHx1 at SS
+     - 97
+   * - Setup of the capturing flip-flop
+     - 36
+   * - OCV, 5% of the data path
+     - about 40
+   * - Left for logic and wire in an internal stage
+     - about 690
+   * - Left at port registers, after 30 ps of skew
+     - about 660
+
+The trial netlist is accepted when placed timing at SS, with scan
+flip-flops, clock gates, OCV and uncertainty in, is within 5% of the period
+(worst slack above -44 ps). Long paths are fixed in the RTL until then.
+
+``egr_ready`` arrives 578 ps after the clock and leaves 311 ps. After 27 ps
+of uncertainty, 30 ps of skew and about 15 ps of OCV, about 240 ps remain for
+the buffer tree, the load mux and the setup of the egress flip-flops. The
+flip-flops are placed beside the east pins to keep that route short.
+
+The SRAM gives read data 218 ps after the clock, 240 ps derated. The period
+less the read, the uncertainty, the setup and about 35 ps of OCV leaves about
+550 ps in A1 for the first-contribution select and the 32-bit add.
+
+The SRAM inputs need 50 ps of hold at every corner. Their roughly 720 inputs
+(180 a lane) are expected to take 1,500 to 2,200 hold cells, inside the 15%
+allowance for buffers below.
+
+Throughput
+~~~~~~~~~~
+
+One symbol of eight full-carrier streams is 8 x 273 x 12 = 26,208 samples. At
+28,000 symbols a second (14 in each 0.5 ms slot) that is 734 million samples a
+second, 65% of the ingress cycles at 1.125 GHz.
+
+With samples offered back to back, a pair uses two bank cycles (one read and
+one write), which is one bank cycle a sample. Draining takes 6 reads a PRB in
+each lane, 1,638 a symbol. The lanes drain in parallel, and in the worst case
+each of these reads takes a cycle from ingress. The sustained rate is then
+26,208 / 27,846 = 94%, against the goal of at least 90%.
+
+The bound holds while sections are at most 20 PRBs. The source order then keeps
+every stream within 20 PRBs of the slowest, so PRB p is complete at least 20
+PRBs before any stream reaches PRB p + 40, which needs its slot. Egress drains
+a PRB of four lanes in 24 cycles, while eight streams need 96 samples to pass
+one PRB, so a slot is free again before it is needed. The ``throughput`` run
+measures the figure with 13-PRB sections.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells, estimate
+   * - Lane (multiplier 2,400, accumulator 1,800, drain and FIFO 2,800,
+       control 800)
+     - 7,800 each
+   * - Ingress, decode, sequencer, window, registers, crossing, egress
+     - 6,300
+   * - Repair, hold and clock buffers
+     - 15%
+   * - Total at 4 lanes
+     - about 43,000 (6,000 flip-flops)
+
+This is about 6,600 um2 of cells. The four partial-sum SRAMs take
+4 x 16.72 x 84 = 5,618 um2 and the four weight SRAMs 4 x 8.36 x 42 =
+1,404 um2, 7,022 um2 together. At 53% utilization the core is
+(6,600 + 7,022) / 0.53 = 25,700 um2, which at 3:2 is about 196 x 131 um.
+
+Across the core, the west and east columns and two channel pairs take
+28 + 2 x (2 x 16.72 + 36) + 25 = 192 um of the 196 um. Down the core, a
+partial-sum SRAM over a weight SRAM takes 84 + 42 = 126 um of the 131 um.
+
+``LANES`` is set after the first synthesis to the value in 3 to 5 whose
+synthesized logic cells come nearest 50,000. We start at 4 lanes. The
+estimate gives 37,500 logic cells at 4 lanes and 45,300 at 5, which would call
+for 5, so the count of the first synthesis in ``runs/`` decides. Five lanes
+bring ten SRAMs and a third channel, about 218 x 145 um, and the floorplan
+script lays that out from ``LANES`` without change. The locked cell ceiling
+is 100,000.

@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan of the combiner was reviewed before any design work, against the
+requirements alone. The review worked concrete cases through the plan step by
+step and kept only faults it could show with a failing case. We fixed the
+plan for every finding and eased no requirement.
+
+Bench runs are named by their ``+test`` value. Runs marked physical are
+synthesis, placement, power and IR drop runs, which are recorded in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane 0 takes streams S0 and S1. D3 (S0, symbol 4) is decoded while D2
+       (S1, symbol 3) streams and ends symbol 3 at once, so most of S1's
+       samples for PRBs 0 to 9 are dropped as late.
+     - high
+     - End events take effect in sample order, once the samples before the
+       descriptor have passed I3. A PRB drains only after its last
+       write-back.
+     - Run ``window`` (D1 to D3 order and a count-0 marker behind a data
+       section, with 1, 2 and 4 lanes)
+   * - R2
+     - The first descriptor of a new slot is matched against the old map and
+       fetches its first weight from the old page while the old slot's last
+       section streams.
+     - high
+     - The descriptor that opens a slot is held in I1, unmatched and without
+       a fetch, until the commit has applied. This costs one bubble per slot
+       boundary.
+     - Runs ``swap`` and ``config`` (new-slot descriptor offered behind the
+       last section, changed map entry and page)
+   * - R3
+     - With a commit armed, a stream sends only part of the band and no
+       count-0 section. The new-slot descriptor waits for the swap, the swap
+       for the drain, and the drain for that descriptor.
+     - high
+     - The held descriptor ends the old symbol for every stream once the
+       samples before it have passed I3, ahead of the swap.
+     - Run ``window`` (armed commit, partial band, no end marker)
+   * - R4
+     - With egress held, a commit removes lane 3's streams and changes lane
+       1's shift. The swap lands with drained words still in flight, which
+       are lost, repeated or shifted by the new value.
+     - high
+     - Each drained word carries its shift, beam ID, symbol and PRB. The
+       swap waits until every drained word has left egress, and a lane gate
+       closes only when the lane holds no work.
+     - Run ``swap`` (four beams to two, ``egr_ready`` low across the
+       boundary)
+   * - R5
+     - A core reset in mid-section discards accepted samples and
+       descriptors. A source that carries on pairs later samples with the
+       wrong descriptors for good.
+     - high
+     - The west source shares the core reset and restarts both streams at a
+       section boundary (Function, Resets).
+     - Run ``core_reset``
+   * - R6
+     - Closed clock gates hide a core reset from ``egr_valid``, the drain
+       FIFOs and the counters, and leave the map X after power-up. A ready
+       flip-flop stays high through the first edge after the reset and
+       accepts a transfer.
+     - high
+     - The synchronized reset is ORed into every gate enable above a reset
+       flip-flop, and each reset lasts at least 4 cycles. Each ready,
+       ``egr_valid`` and ``reg_ack`` is ANDed with its domain's synchronized
+       reset.
+     - Runs ``core_reset`` (reset just before an edge during a transfer) and
+       ``cfg_reset``, and the four-state simulation from power-up
+   * - R7
+     - If ``egr_ready`` only reaches a flip-flop, the output register repeats
+       or loses a word when ready changes.
+     - medium
+     - ``egr_ready`` selects the load of the 97 ungated egress flip-flops
+       through a buffer tree and a 2:1 mux. The skid entry and the arbiter
+       use a registered copy.
+     - Runs ``random`` (random ``egr_ready``) and ``swap``, with each beam's
+       words compared in order, and the ``egr_ready`` path in placement
+       timing (physical)
+   * - R8
+     - With the read on the even sample, a 3-cycle gap before the odd sample
+       puts the write-back 6 cycles after the read. A forwarding mux would
+       never be selected.
+     - medium
+     - The even product waits in a register and the odd sample triggers the
+       read, which gives 3 or 4 cycles for any gap. There is no forwarding
+       path.
+     - Runs ``random`` (gaps of 1 to 5 cycles inside pairs), with the RTL
+       assertions on the read-to-write bound and on no read meeting a
+       pending write of the same word
+   * - R9
+     - With 40-PRB sections a stream needs slots that are still draining,
+       which gives 88.9%. With one full-carrier section per stream every
+       lane overruns.
+     - medium
+     - Sections of at most 20 PRBs in the source order (Interface, Source
+       order). The throughput run uses 13-PRB sections.
+     - Run ``throughput`` (goal at least 90%) and run ``errors`` (overrun
+       with full-carrier sections)
+   * - R10
+     - The kit's SRAM models OR each write into the word and give X after an
+       idle cycle. A first contribution keeps X bits, and a reloaded weight
+       reads as the OR of old and new.
+     - medium
+     - Plain-write models of both macros, used in every simulation and in
+       sign-off. Read data is used only in the cycle after the read.
+     - Every bench run on RTL and netlists, and run ``config`` (weights
+       reloaded between slots)
+   * - R11
+     - The estimates give 37,500 logic cells at 4 lanes and 45,300 at 5, so
+       the lane rule picks 5 lanes, which the drawn floorplan cannot hold.
+     - high
+     - The estimates are corrected to the first synthesis, and the floorplan
+       script derives the outline and channels from ``LANES``, with an odd
+       lane in a channel of its own.
+     - Cell count of the first synthesis (physical), and the floorplan check
+       on the placed design at the chosen ``LANES``
+   * - R12
+     - The kit's Liberty charges 1.345 pJ per SRAM clock edge whatever the
+       chip enable does. That is 3.0 mW per macro against 1.5 mW for a
+       weight SRAM, at idle as at full load.
+     - high
+     - Each SRAM wrapper gates the macro clock with its access enable. IR
+       drop takes each SRAM's Liberty power plus its budget.
+     - SRAM power in the three power runs, and the IR drop run (physical)
+   * - R13
+     - With undefined traffic, a back-to-back partial run reads 50% of full
+       load from shared logic alone. A full-load run at 94% lets a design
+       with 20% idle power read 14.8%.
+     - high
+     - Full load is eight streams at 65% of cycles, partial four streams at
+       the same rate per stream, idle no sections. Back-to-back traffic is
+       for the throughput figure only.
+     - Runs ``workload``, ``partial`` and ``idle``, and the power ratio
+       script on the routed database (physical)
+   * - R14
+     - The stage budget left out the 97 ps clock to output and 36 ps setup of
+       SDFHx1 at SS. A stage filled to 800 ps misses by about 110 ps.
+     - high
+     - The budget is about 690 ps per internal stage and 660 ps at port
+       registers (specification, Sizes and margins), and the pipeline is
+       split to it.
+     - Placement timing at SS within 5% of the period (physical)
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way. The second review found
+five faults in the source order and the configuration rules. Their fixes are
+written into the interface document (Section descriptor, Source order) and
+the specification (Function).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With unequal section sizes (A in 20-PRB, B in 10-PRB sections),
+       round-robin order lets A run more than 40 PRBs ahead of B. A legal
+       source loses data.
+     - high
+     - The next section comes from the stream whose next section has the
+       lowest symbol, then start PRB, then stream index, with at most 20
+       PRBs a section. No stream then runs more than 20 PRBs ahead.
+     - Run ``window`` (unequal section sizes) and the ``random`` runs
+       (unequal and sparse sections)
+   * - S2
+     - A commit that changes only a setting also swaps the weight pages and
+       brings back old or uninitialized weights.
+     - high
+     - ``COMMIT[0]`` selects the page swap. With it clear only the settings
+       change.
+     - Run ``config``
+   * - S3
+     - An unmapped section with another slot number ends the symbol and
+       applies an armed swap in mid-slot.
+     - high
+     - A descriptor is looked up in the active map and, while a commit is
+       armed, in the pending map before slot detection. One found in
+       neither is dropped with no other effect.
+     - Run ``config``
+   * - S4
+     - A commit pending across a core reset arms a swap on the cleared
+       settings. Every reload write is then rejected, and no mapped
+       descriptor can arrive to apply the swap.
+     - high
+     - Between a core reset and the first descriptor found in a map, a
+       commit is applied at once.
+     - Run ``core_reset``
+   * - S5
+     - Two consecutive active slots can carry the same slot number, so the
+       boundary between them is not seen.
+     - high
+     - Descriptor bit 53 is a slot toggle that the source inverts for each
+       new slot in which it sends sections. The boundary is detected from
+       it.
+     - Run ``config``
