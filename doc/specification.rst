@@ -44,7 +44,7 @@ such descriptor after a core reset. At a slot boundary, once every sample
 before the descriptor has passed the window stage:
 
 1. every stream ends its symbol, so every touched PRB of every lane completes
-   and drains;
+   and drains, and every window slot is free;
 2. if a commit is armed, the block waits until every drained word has left
    the egress port, then makes the pending settings active, and swaps the
    weight pages if the commit asked for it;
@@ -59,7 +59,8 @@ Commits
 A write to ``COMMIT`` arms a commit. While a commit is armed, writes to the
 pending registers and to the loading weight page are acknowledged but not
 performed, and they set ``STATUS[1]``. A second commit while one is armed is
-also rejected that way. Between a core reset and the first descriptor that is
+also rejected that way, and the armed commit stays as it was. Writes to
+``STATUS`` and to the counters are performed while a commit is armed. Between a core reset and the first descriptor that is
 found in a map, a commit is applied at once instead of being armed, so the
 configuration can be loaded and committed before traffic starts.
 
@@ -78,8 +79,8 @@ a mapped section of stream s with symbol y starts (its first sample reaches
 the window stage, or at the descriptor for a count-0 section):
 
 - if the stream is not started or its current symbol differs from y, its
-  current symbol becomes y, its progress is cleared and its end flag is
-  cleared;
+  current symbol becomes y, its end flag is cleared, and its progress is
+  cleared, so that it has passed no PRB of symbol y;
 - a count-0 section then sets the end flag.
 
 The stream's progress is the highest PRB whose twelfth sample has passed. A
@@ -101,18 +102,21 @@ Lane l takes samples of stream s when map entry s is valid and bit s of
 slots. PRB p uses slot p mod 40. A slot is free or holds one PRB (symbol and
 PRB number) of its lane. A held PRB is complete when every stream that the
 lane takes has passed it. Complete PRBs drain in ascending (symbol, PRB)
-order, and the slot is free once the PRB's six words have been read.
+order, and the slot is free once the PRB's six words have been read. Each
+lane keeps the last PRB that it drained in the current slot.
 
 When the first sample of PRB p of symbol y of stream s reaches the window
 stage, each lane that takes stream s checks slot p mod 40:
 
-- free: the slot takes (y, p), and this is the PRB's first contribution;
+- free: if (y, p) is not past the last PRB that the lane drained in this
+  slot, the PRB's samples of this stream are late. Otherwise the slot takes
+  (y, p), and this is the PRB's first contribution;
 - holds (y, p) and not complete: the sample contributes;
 - holds (y, p) and complete: the PRB's samples of this stream are late;
 - holds an older PRB (lower symbol, or same symbol and lower PRB): if that
   PRB is complete the stage waits until it has drained. Otherwise every
   incomplete PRB of the lane up to and including it is forced complete, each
-  counted once in ``CNT_OVERRUN``, and the stage waits until they have
+  counted once per lane in ``CNT_OVERRUN``, and the stage waits until they have
   drained. The slot then takes (y, p) as a first contribution;
 - holds a newer PRB: the PRB's samples of this stream are late.
 
