@@ -1,0 +1,182 @@
+source flow/settings.tcl
+source flow/helpers.tcl
+
+# DESIGN
+read_libraries {slow fast}
+read_db $results_dir/2_place.odb
+read_constraints $sdc_file
+set_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops. Their
+# clock pins are taken off before the tree is built and hung on the register tree afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Each SRAM takes the leaf net of its own clock that is driven nearest to its clock pin.
+proc leaf_nets {net} {
+    set leaves {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$output getNet]]
+                    set driven 1
+                }
+            }
+        }
+    }
+    if {!$driven} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+foreach entry $sram_clocks {
+    lassign $entry inst net_name
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [leaf_nets [$block findNet $net_name]] {
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        set best [$block findNet $net_name]
+    }
+    $pin connect $best
+    puts [format "clock: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# The wrapper's ICGx1 drives the 25 fF clock pin of its SRAM far over the slew limit, and the tree
+# builder does not size a gate that it saw without loads.
+foreach entry $sram_clocks {
+    foreach iterm [[[[lindex $entry 0] findITerm clk] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+            replace_cell [$driver getName] $sram_clock_gate
+        }
+    }
+}
+
+# RESET REMOVAL
+# In shift the tester drives rst_n and cfg_rst_n straight into the reset synchronizers, whose clock
+# comes through the tree, and their removal check is timed only in that mode. A short delay line in
+# front of the clear pins covers it at every corner, out of the 889 ps that the assertion may take.
+set clear_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        set clear [$inst findITerm RESETN]
+        dict lappend clear_pins [[$clear getNet] getName] $clear
+    }
+}
+set line 0
+dict for {net_name pins} $clear_pins {
+    set net [$block findNet $net_name]
+    set position [[[lindex $pins 0] getInst] getLocation]
+    set stage 0
+    foreach cell $reset_delay_cells {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "reset_delay_${line}_$stage"]
+        $delay setLocation {*}$position
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $net
+        set net [odb::dbNet_create $block "reset_delay_${line}_$stage"]
+        [$delay findITerm Y] connect $net
+        incr stage
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    incr line
+}
+global_connect
+
+# Each SRAM gate then moves up its branch of the tree, through buffers only, to the net whose
+# arrival lets the SRAM clock meet the mean arrival at the flops, because a gate hung on a leaf
+# adds its own delay on top of the leaf's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_arrivals [lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    expr {[get_property $pin arrival_max_rise]}
+}]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+foreach entry $sram_clocks {
+    set net [[[lindex $entry 0] findITerm clk] getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} continue
+    set gate_name [$gate getName]
+    set clock_in [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
+    set clock_out [expr {[get_property [get_pins $gate_name/GCLK] arrival_max_rise]}]
+    set target [expr {$flop_mean - ($clock_out - $clock_in)}]
+    set best [[$gate findITerm CLK] getNet]
+    set best_gap [expr {abs($clock_in - $target)}]
+    set branch $best
+    while 1 {
+        set driver ""
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set branch [[$driver findITerm A] getNet]
+        set arrival [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {abs($arrival - $target) < $best_gap} {
+            set best $branch
+            set best_gap [expr {abs($arrival - $target)}]
+        }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+    puts [format "clock: %s on %s, %.0f ps from the aim" [$gate getName] [$best getName] $best_gap]
+}
+
+# Port delays follow the tree from here on, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $results_dir/3_cts.skew.rpt
+report_clock_latency -digits 1 >> $results_dir/3_cts.skew.rpt
+
+# TIMING REPAIR
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+estimate_parasitics -placement
+check_macros
+check_supplies
+check_constrained $results_dir/3_cts.unconstrained.rpt
+report_stage 3_cts
+save_stage 3_cts

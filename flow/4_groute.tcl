@@ -1,0 +1,36 @@
+source flow/settings.tcl
+source flow/helpers.tcl
+
+# DESIGN
+read_libraries {slow fast}
+read_db $results_dir/3_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $results_dir/4_groute.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 4_groute.before
+
+# TIMING REPAIR
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# The repairs moved cells, so the nets are routed again from scratch.
+global_route -verbose -congestion_report_file $results_dir/4_groute.congestion.rpt
+estimate_parasitics -global_routing
+
+# CHECKS
+check_macros
+check_supplies
+check_constrained $results_dir/4_groute.unconstrained.rpt
+report_stage 4_groute
+save_stage 4_groute

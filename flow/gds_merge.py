@@ -1,0 +1,49 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+layout_def, out_gds = sys.argv[1], sys.argv[2]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+top = "bsc"
+
+# LAYERS
+# The platform's technology file maps LEF and DEF layers to GDS layers, and is read here for that alone.
+with open(os.path.join(platform, "KLayout", "asap7.lyt")) as stream:
+    technology = stream.read()
+lefdef = technology[technology.index("<lefdef>"):technology.index("</lefdef>")]
+layer_map = re.search(r"<layer-map>layer_map\((.*)\)</layer-map>", lefdef).group(1)
+entries = [entry.strip("'") for entry in layer_map.split("';'")]
+
+# DEF
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeram7_256x32.lef",
+)]
+config.layer_map = db.LayerMap.from_string("\n".join(entries))
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.dbu = 0.00025
+layout = db.Layout()
+layout.dbu = 0.00025
+layout.read(layout_def, options)
+
+# CELLS
+# The cell GDS replaces the abstracts that came from LEF. The SRAMs have no GDS and keep their LEF view.
+cell_options = db.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for flavor in ("L", "R", "SL"):
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"), cell_options)
+
+# OUTPUT
+save = db.SaveLayoutOptions()
+save.select_cell(layout.cell(top).cell_index())
+layout.write(out_gds, save)
+print(f"wrote {out_gds}: {layout.cell(top).child_instances()} instances in {top}")

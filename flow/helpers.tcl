@@ -1,0 +1,207 @@
+# LIBRARIES
+proc liberty_files {corner} {
+    set kit_corner [dict get $::corner_names $corner]
+    set files {}
+    foreach flavor $::vt_flavors {
+        foreach group $::cell_groups {
+            # The kit has two releases of some views: the first, which the platform uses, is taken.
+            lappend files [lindex [lsort [glob $::library_dir/asap7sc7p5t_${group}_${flavor}_${kit_corner}_nldm_*.lib*]] 0]
+        }
+    }
+    foreach master $::macro_masters {
+        lappend files $::library_dir/$master.lib
+    }
+    return $files
+}
+
+# One corner is read plainly, several as named corners.
+proc read_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [liberty_files $corner] {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file [liberty_files [lindex $corners 0]] {
+            read_liberty $file
+        }
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor $::vt_flavors {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_[dict get $::vt_suffix $flavor]_1x_220121a.lef
+    }
+    foreach master $::macro_masters {
+        read_lef $::platform_dir/lef/$master.lef
+    }
+}
+
+# CONSTRAINTS
+# Object queries are made strict while the SDC is read, so a name that matches nothing stops the
+# stage instead of leaving a warning in the log.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "$file: $message"
+    }
+}
+
+proc set_parasitics {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# CHECKS
+# Input ports that drive nothing (reserved and unused bits) are listed by the timer as unconstrained
+# endpoints once repair has removed their dangling buffers. They are reported, not failed.
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock > $report
+    set stream [open $report]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    set faults {}
+    set unused {}
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning:* $name]} continue
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+            && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+            lappend unused $name
+        } else {
+            lappend faults $name
+        }
+    }
+    if {[llength $unused]} {
+        puts "timing: [llength $unused] unused inputs drive nothing: $unused"
+    }
+    if {[llength $faults]} {
+        puts [join $lines \n]
+        error "[llength $faults] unconstrained or unclocked pins, see $report"
+    }
+}
+
+# A macro pin on a horizontal layer must sit on one of that layer's tracks, and one on a vertical layer
+# likewise, or the router reaches it off grid.
+proc pins_off_track {macro} {
+    set block [ord::get_db_block]
+    set off 0
+    foreach pin [$macro getITerms] {
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+        set layer [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {![info exists ::track_sets([$layer getName])]} {
+            set grid [$block findTrackGrid $layer]
+            set ::track_sets([$layer getName]) [dict create]
+            foreach coordinate [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}] {
+                dict set ::track_sets([$layer getName]) $coordinate 1
+            }
+        }
+        set box [$pin getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {![dict exists $::track_sets([$layer getName]) $center]} {
+            incr off
+        }
+    }
+    return $off
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[$inst isBlock] ? $inst : ""}
+    }] ""]
+    set faults {}
+    foreach macro $macros {
+        set name [$macro getName]
+        set box [$macro getBBox]
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$macro getLocation] x y
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set off_track [pins_off_track $macro]
+        if {$off_track} {
+            lappend faults "$name has $off_track signal pins off the routing tracks"
+        }
+        foreach other $macros {
+            set near [$other getBBox]
+            if {$other ne $macro && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+                && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macro placement:\n[join $faults \n]"
+    }
+    puts "macros: [llength $macros] placed legally"
+}
+
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] unconnected supply pins, such as [lrange $open 0 9]"
+    }
+}
+
+# OUTPUT
+proc save_stage {name} {
+    write_db $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+    write_verilog $::results_dir/$name.v
+}
+
+proc report_stage {name} {
+    set report $::results_dir/$name.rpt
+    report_checks -path_delay max -group_path_count 30 -format end > $report
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 5 -format end >> $report
+    report_tns -digits 1 >> $report
+    report_wns -digits 1 >> $report
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_design_area >> $report
+    puts [format "stage %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $name \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}

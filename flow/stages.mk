@@ -1,0 +1,80 @@
+# PHYSICAL STAGES
+ifndef pnr_session
+include tools/pnr.mk
+endif
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= $(SYNTH_DIR)/bsc.v
+FLOW_SHARED = flow/settings.tcl flow/helpers.tcl constraints/bsc_func.sdc
+PICTURE = doc/images/bsc_place.png
+PICTURE_STAGE ?= 2_place
+
+.PHONY: floorplan place cts groute route finish gds eco views picture
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/2_place.odb
+cts: $(PNR_DIR)/3_cts.odb
+groute: $(PNR_DIR)/4_groute.odb
+route: $(PNR_DIR)/5_droute.odb
+finish: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/7_eco.odb
+views: $(PNR_DIR)/views.done
+picture: $(PICTURE)
+
+# $(call run_stage,NAME): flow/NAME.tcl on the stage before, timed into NAME.time
+run_stage = mkdir -p $(PNR_DIR) && /usr/bin/time -f '$(1) %e s %M kB' -o $(PNR_DIR)/$(1).time \
+	env PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) $(call pnr_session,flow/$(1).tcl,$(PNR_DIR)/$(1).log) \
+	&& cat $(PNR_DIR)/$(1).time
+
+# $(call stage_rules,NAME,INPUTS): a stage that reruns when the content of its inputs changes
+define stage_rules
+$(PNR_DIR)/$(1).sha256: $(2) FORCE
+	$$(call input_digest,$$@,$(2) flow/$(1).tcl $(FLOW_SHARED),$(PNR_VERSION))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
+	@$$(call when_changed,$$<,$$@,$$(call run_stage,$(1)))
+
+$(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v: $(PNR_DIR)/$(1).odb ;
+endef
+
+$(eval $(call stage_rules,1_floorplan,$(PNR_NETLIST)))
+$(eval $(call stage_rules,2_place,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call stage_rules,3_cts,$(PNR_DIR)/2_place.odb))
+$(eval $(call stage_rules,4_groute,$(PNR_DIR)/3_cts.odb))
+$(eval $(call stage_rules,5_droute,$(PNR_DIR)/4_groute.odb))
+$(eval $(call stage_rules,6_finish,$(PNR_DIR)/5_droute.odb))
+$(eval $(call stage_rules,7_eco,$(PNR_DIR)/6_finish.odb))
+
+# Sign-off reads the finished layout as a DEF, and its GDS is merged by KLayout from that DEF and the
+# kit's cell GDS.
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_finish.def
+	cp $< $@
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
+	python3 flow/gds_merge.py $< $@
+
+# Timing views are written from the constraints without the driving cells, which would otherwise be
+# counted into every arc of the view.
+$(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
+	mkdir -p $(PNR_DIR)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(PNR_DIR)/views.done: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/views.sdc flow/views.tcl $(FLOW_SHARED)
+	for corner in slow fast typical; do \
+		export VIEW_CORNER=$$corner VIEW_SDC=$(PNR_DIR)/views.sdc; \
+		$(call run_stage,views) || exit 1; \
+		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$corner.log; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/bsc.gds
+	touch $@
+
+# The picture is drawn by the open tool from the DEF, because it cannot read the router's database,
+# and cut to 16 colours (Debian's pngquant) to stay a few hundred kB.
+$(PICTURE): $(PNR_DIR)/$(PICTURE_STAGE).def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(PNR_DIR)/picture.png PICTURE_WIDTH=1200 \
+		PICTURE_WIRES=$(if $(filter 5_% 6_% 7_%,$(PICTURE_STAGE)),true,false) \
+		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log
+	pngquant 16 --force --output $@ $(PNR_DIR)/picture.png
