@@ -231,9 +231,13 @@ Egress word
    * - ``egr_tag[31]``
      - always 0
 
-Within one lane, words leave in ascending symbol, PRB and pair order. The
-order between lanes is free, so a checker must compare each beam's words on
-their own.
+Within one lane, words leave in ascending symbol, PRB and pair order.
+Between lanes, egress is round robin. After a word of lane l, the next word
+comes from the first lane after l (in ascending order, wrapping from the last
+lane to lane 0) that has a word waiting. When a drain finishes is not fixed,
+so in general a checker must compare each beam's words on their own. It can
+rely on the round-robin order only while it knows that lanes have words
+waiting, for example in the words that follow a long hold of ``egr_ready``.
 
 Register port
 -------------
