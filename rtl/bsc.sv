@@ -311,7 +311,7 @@ module bsc #(
   );
 
   // WEIGHT BANK PORT
-  // Prefetch reads all lanes at once; register accesses take the cycles it leaves free
+  // Prefetch reads all lanes at once, and register accesses take the cycles it leaves free
   logic             weight_capture;
   logic             wreq_read_q;
   logic [2:0]       wreq_lane_q;

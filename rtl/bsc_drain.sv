@@ -30,7 +30,7 @@ module bsc_drain (
   output logic         steal_want
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   // D0 PRB ENGINE
   logic        active;
@@ -102,10 +102,10 @@ module bsc_drain (
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       if (fifo_write) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (fifo_pop) begin
-        read_ptr <= read_ptr + 2'd1;
+        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
       fifo_count <= fifo_count + {2'd0, fifo_write} - {2'd0, fifo_pop};
     end
@@ -257,7 +257,16 @@ module bsc_drain (
   endgenerate
 
   assign fifo_valid = fifo_count != 3'd0;
-  assign fifo_data = entry_data[read_ptr];
-  assign fifo_tag = entry_tag[read_ptr];
+
+  always_comb begin
+    fifo_data = entry_data[0];
+    fifo_tag = entry_tag[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_ptr == 2'(k)) begin
+        fifo_data = entry_data[k];
+        fifo_tag = entry_tag[k];
+      end
+    end
+  end
 
 endmodule

@@ -214,7 +214,7 @@ module bsc_lane (
                      | (prod_valid & (prod_ctrl[7:0] == read_addr))
                      | (sum_pending & (sum_addr == read_addr));
 
-  // D0 TO D2
+  // D0 TO D3
   bsc_drain u_drain (
     .clk          (lane_clk),
     .rst_n        (rst_n),

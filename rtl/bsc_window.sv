@@ -241,7 +241,8 @@ module bsc_window #(
   assign settled = settle_count == 4'd11;
   assign steal_now = (|steal_want) & (steal_count == 3'd0) & is_sample;
   assign lane_blocked = (|dec_wait) | (|dec_force);
-  assign force_request = is_sample & h_prb_first & (|dec_force) & (&force_ready) & settled & (hold_count == 2'd0);
+  assign force_request = is_sample & h_prb_first & (|dec_force) & (&force_ready) & settled
+                       & (hold_count == 2'd0);
   assign sample_pop = is_sample & (hold_count == 2'd0) & ~steal_now & ~(h_prb_first & lane_blocked)
                     & ~(h_sec_first & symbol_change & regress);
   assign zero_pop = is_zero & (hold_count == 2'd0) & regress_ready;
@@ -290,8 +291,8 @@ module bsc_window #(
       assign lane_takes[l] = take_mask[l][h_stream];
       assign all_passed[l] = &(passed | ~take_mask[l]);
 
-      // Slot lookup, registered with the head; it misses the updates of the cycle in which the head
-      // loads, which the holds after tokens and the force settling cover
+      // The slot lookup is registered with the head. It misses the updates of the cycle in which the
+      // head loads, which the holds after tokens and the force settling cover.
       logic [10:0] lookup_head;
       logic [10:0] lookup_incoming;
       logic [10:0] lookup_head_q;
@@ -325,7 +326,8 @@ module bsc_window #(
         force_limit_q <= force_limit[l];
       end
 
-      assign {st_held, st_tag, st_complete, st_selected, st_drained} = head_loaded ? lookup_incoming_q : lookup_head_q;
+      assign {st_held, st_tag, st_complete, st_selected, st_drained} = head_loaded ? lookup_incoming_q
+                                                                                   : lookup_head_q;
 
       // A slot whose PRB has been handed to the drain is free for admission
       assign undrained = st_held & ~st_selected;
@@ -406,7 +408,6 @@ module bsc_window #(
       logic [12:0] compare_limit;
       logic [SLOTS-1:0] below_limit;
       logic [SLOTS-1:0] recent;
-      logic [SLOTS-1:0] candidate;
 
       assign compare_limit = force_apply ? force_limit_q : frontier;
 
@@ -416,11 +417,11 @@ module bsc_window #(
           recent[i] = (take_d1_valid & (take_d1_slot == 6'(i))) | (take_d2_valid & (take_d2_slot == 6'(i)));
           lane_force_mask[i] = force_apply & force_lanes[l] & held[i] & ~selected[i] & below_limit[i];
           complete[i] = forced[i] | (below_limit[i] & ~recent[i] & ~force_apply);
-          candidate[i] = held[i] & complete[i] & ~selected[i] & ~(receiving[l] & (receive_slot == 6'(i)));
         end
       end
 
-      // Drain order tree
+      // Drain order: the lowest undrained PRB of the lane, found over three cycles, drains once it is
+      // complete
       logic [14:0] node1 [SLOTS];   // valid, complete, key
       logic [14:0] node2 [20];
       logic [14:0] node3 [10];
@@ -431,7 +432,7 @@ module bsc_window #(
       logic [14:0] node6 [2];
       logic [14:0] node7;
       logic [14:0] best_q;
-      logic        best_candidate;
+      logic        best_receiving;
 
       // Lane table clock gates
       logic table_clk;
@@ -443,7 +444,8 @@ module bsc_window #(
 
       bsc_clock_gate u_table_gate (
         .clk         (clk),
-        .enable      (lane_work[l] | take_pending[l] | take_d1_valid | take_d2_valid | (bnd_state != BND_IDLE) | ~rst_n),
+        .enable      (lane_work[l] | take_pending[l] | take_d1_valid | take_d2_valid
+                      | (bnd_state != BND_IDLE) | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (table_clk)
       );
@@ -527,7 +529,7 @@ module bsc_window #(
         end
       end
 
-      // Drain order: the lowest undrained PRB of the lane, found over three cycles, drains once complete
+      // Drain order tree
 
       function automatic logic [14:0] lower(input logic [14:0] a, input logic [14:0] b);
         if (a[14] & (~b[14] | (a[12:0] < b[12:0]))) begin
@@ -577,16 +579,10 @@ module bsc_window #(
         end
       end
 
-      always_comb begin
-        best_candidate = 1'b0;
-        for (int i = 0; i < SLOTS; i++) begin
-          if (best_q[5:0] == 6'(i)) begin
-            best_candidate = candidate[i];
-          end
-        end
-      end
-
-      assign drain_avail[l] = best_q[14] & best_q[13] & best_candidate & ~drain_slot_q_valid;
+      // The result is three cycles old. A PRB taken by the drain stays behind drain_slot_q_valid
+      // until the tree has moved on, and no complete PRB turns incomplete before it is taken.
+      assign best_receiving = receiving[l] & (receive_slot == best_q[5:0]);
+      assign drain_avail[l] = best_q[14] & best_q[13] & ~best_receiving & ~drain_slot_q_valid;
       assign prefix_ready[l] = ~(best_q[14] & best_q[13]);
       assign force_ready[l] = ~lane_force | prefix_ready[l];
       assign drain_slot[l] = best_q[5:0];
@@ -608,8 +604,8 @@ module bsc_window #(
   logic [3:0] start_symbol;
   logic       last_pop;
 
-  // A stream that steps back a symbol passes fewer PRBs, so what was complete before must have been
-  // handed to the drains first
+  // A stream that steps back a symbol passes fewer PRBs. What was complete before must first be
+  // handed to the drains.
   assign regress = started[h_stream] & (h_symbol < cur_symbol[h_stream]);
   assign regress_ready = ~regress | (settled & (&prefix_ready));
   assign start_now = is_sample & h_sec_first & symbol_change & ~start_pending & regress_ready;
@@ -716,7 +712,8 @@ module bsc_window #(
 
   bsc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (head_valid | (bnd_state != BND_IDLE) | (hold_count != 2'd0) | (steal_count != 3'd0) | ~rst_n),
+    .enable      (head_valid | (bnd_state != BND_IDLE) | (hold_count != 2'd0) | (steal_count != 3'd0)
+                  | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
   );
