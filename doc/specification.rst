@@ -103,7 +103,9 @@ slots. PRB p uses slot p mod 40. A slot is free or holds one PRB (symbol and
 PRB number) of its lane. A held PRB is complete when every stream that the
 lane takes has passed it. Complete PRBs drain in ascending (symbol, PRB)
 order, and the slot is free once the PRB's six words have been read. Each
-lane keeps the last PRB that it drained in the current slot.
+lane keeps the last PRB that it drained in the current slot. For this rule
+a PRB counts as drained as soon as it is complete, because complete PRBs
+drain in ascending order whatever the egress timing.
 
 When the first sample of PRB p of symbol y of stream s reaches the window
 stage, each lane that takes stream s checks slot p mod 40:
@@ -218,14 +220,16 @@ Every stage is sized to the budget derived under Sizes and margins.
        and the lane enable
    * - M1, M2
      - ``bsc_cmul``
-     - 16 x 12 complex multiply in two stages, 29-bit I and Q
+     - 16 x 12 complex multiply in two stages, 29-bit I and Q. The weight
+       is recoded to radix-4 digits when it is loaded, and M1 holds each
+       product as two partial sums that M2 adds
    * - A1, A2
      - ``bsc_accum``
      - Read-modify-write of the 128-bit partial-sum word, four 32-bit adds
-   * - D0 to D2
+   * - D0 to D3
      - ``bsc_drain``
-     - Drain read, right shift, round half to even, saturation to 16 bits,
-       drain FIFO
+     - Drain read, right shift, round half to even (split over two stages),
+       saturation to 16 bits, two-entry drain FIFO
    * - E0
      - ``bsc_egress``
      - Round-robin over the lanes' drain FIFOs into a two-entry output skid
@@ -289,8 +293,8 @@ Read-modify-write
 A subcarrier pair shares one partial-sum word. The even product waits in a
 register, and the odd sample triggers the word's read, timed so that the read
 data meets the odd product at A1. In the cycle after the read, A1 selects
-either the stored sums or zero (for a first contribution, from a touched bit
-per lane and slot), adds both halves and registers the result. The
+either the stored sums or zero (for a first contribution, marked when the
+window admits the PRB and carried with each sample), adds both halves and registers the result. The
 write-back in A2 follows on a fixed schedule and is deferred by one cycle when
 a read holds the port. A word's read to its write-back is therefore 3 or 4
 cycles. A gap in the sample stream inside a pair only delays the read, so the
