@@ -27,7 +27,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $library_dir/fakeram_256x128.lib $library_dir/fakeram7_256x32.lib
 
 # CELL CHOICE
-# The fractional drives are barred as in the platform, because the router reaches their pins badly.
+# The fractional drives are barred as in the platform and the layout flow, so that synthesis and
+# timing repair draw on the same cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # Scan flops are swapped in after the floorplan, so synthesis maps to their plain twins only. DFFHQx4
 # has no scan twin, and the flops all come from LVT.
@@ -61,10 +62,14 @@ read_sdc -read_dir /opt/signoff $setting(sdc)
 # at the ports. Without this the tree's estimated depth is taken off every output budget.
 set_layout_estimate -figures {latency 0}
 
-# An always-enabled clock gate would otherwise be swept.
+# An always-enabled clock gate would otherwise be swept. Registers are skipped, because they
+# have no cell to name yet.
+foreach cell [all_registers -cells] {
+    set register($cell) 1
+}
 set clock_gates {}
 foreach cell [get_cells -hierarchical *] {
-    if {[string match ICG* [get_property $cell ref_name]]} {
+    if {![info exists register($cell)] && [string match ICG* [get_property $cell ref_name]]} {
         lappend clock_gates $cell
     }
 }

@@ -26,8 +26,6 @@ reference = gatesyn ref --top bsc -G LANES=$(2) --threads $(THREADS) \
 	$(foreach port,$(3),--remove-port $(port)) --findings $(1).findings -o $(1) $(RTL_FILES)
 
 # SIMULATION
-SIM_VERSION := $(shell poppy --version 2>/dev/null)
-
 # $(call simulate,TEST,SEED): one testbench run
 simulate = poppy sim -f rtl/files.f $(SIM_MODELS) -f tb/bench.f --top bsc_tb --threads $(THREADS) --seed $(2) +test=$(1) +seed=$(2)
 
