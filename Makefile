@@ -15,6 +15,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth eq-synth eq-place sim lint cases model-test early signoff-fast signoff ci FORCE
 all: synth

@@ -72,8 +72,9 @@ efforts.
 Open points
 -----------
 
-- The RTL kept changing after the snapshot. The main netlist of the same day
-  had 49,856 logic cells and 9,739 flip-flops at 4 lanes.
+- The RTL kept changing after the snapshot. Later 4-lane netlists of the
+  same day had between 46,569 and 49,856 logic cells and between 9,563 and
+  10,323 flip-flops, so 4 lanes stayed the nearest.
 - The 3- and 5-lane netlists were neither placed nor checked for
   equivalence. Their timing rests on the synthesis estimate alone.
 - The flip-flop count is about 60% above the plan's estimate of 6,000, and
