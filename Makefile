@@ -17,7 +17,7 @@ PNR_DIR = $(BUILD)/pnr
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth eq-synth eq-place sim lint cases model-test early signoff-fast signoff ci FORCE
+.PHONY: all synth eq-synth eq-place sim lint cases model-test check-model check-floorplan check-cells own-checks early signoff-fast ci-signoff signoff ci FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -79,6 +79,22 @@ cases:
 model-test:
 	python3 model/test_model.py
 
+# OWN CHECKS
+check-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --out $(BUILD)/ci/cases >/dev/null
+	diff -r -x checks $(BUILD)/ci/cases tests/cases
+	python3 tests/cases/checks/run_cases.py
+
+check-floorplan: $(PNR_DIR)/2_place.def
+	python3 checks/floorplan_targets.py $(PNR_DIR)/2_place.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
+
+check-cells: $(PNR_DIR)/6_final.v
+	python3 checks/cell_shares.py $(PNR_DIR)/6_final.v
+
+own-checks: check-model check-cells scan-shift fourstate power-ratio
+	python3 checks/floorplan_targets.py $(PNR_DIR)/6_final.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
+
 # SIGN-OFF
 early: $(PNR_DIR)/2_place.def
 	signoff run signoff/bsc.toml --early $(PNR_DIR)/2_place.def
@@ -86,10 +102,16 @@ early: $(PNR_DIR)/2_place.def
 signoff-fast:
 	signoff run signoff/bsc.toml --only lock,design,bench --out $(BUILD)/signoff-fast
 
-signoff:
-	signoff run signoff/bsc.toml
+ci-signoff:
+	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-ci: signoff-fast eq-place early
+signoff: finish views
+	$(MAKE) own-checks
+	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc
+
+# CONTINUOUS INTEGRATION
+# The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
+ci: check-model ci-signoff place check-floorplan eq-place early
 
 FORCE:
 
