@@ -87,13 +87,13 @@ check-model:
 	python3 tests/cases/checks/run_cases.py
 
 check-floorplan: $(PNR_DIR)/2_place.def
-	python3 checks/floorplan_targets.py $(PNR_DIR)/2_place.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
+	python3 checks/floorplan_targets.py $(PNR_DIR)/2_place.def --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
 
 check-cells: $(PNR_DIR)/6_final.v
 	python3 checks/cell_shares.py $(PNR_DIR)/6_final.v
 
 own-checks: check-model check-cells scan-shift fourstate power-ratio
-	python3 checks/floorplan_targets.py $(PNR_DIR)/6_final.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
+	python3 checks/floorplan_targets.py $(PNR_DIR)/6_final.def --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
 
 # SIGN-OFF
 early: $(PNR_DIR)/2_place.def

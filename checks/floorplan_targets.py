@@ -347,6 +347,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--utilization", type=float, default=53.0, help="floorplan utilization, percent")
     parser.add_argument("--utilization-band", type=float, default=3.0, help="allowed distance, points")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--keepout", type=float, default=1.0, help="least macro keep-out, um")
     parser.add_argument("--edge", type=float, default=5.0, help="largest gap from a macro to its core edge, um")
     parser.add_argument("--core-clock", default="clk")
@@ -362,7 +363,9 @@ def main():
 
     core = check_outline(design, sites)
     if core is not None:
-        check_utilization(design, masters, core, args)
+        # Scan flops and repair buffers come later, so the starting figure is the floorplan's.
+        start = deflib.read_def(args.floorplan_def) if args.floorplan_def else design
+        check_utilization(start, masters, core, args)
         check_macros(design, masters, core, args)
         check_keepouts(design, masters, sites, core, args)
     check_pins(design)
