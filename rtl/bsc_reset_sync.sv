@@ -19,7 +19,21 @@ module bsc_reset_sync (
     end
   end
 
-  // In test the tester drives the reset net directly
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // In test the tester drives the reset net directly. The bypass is built from kit cells because
+  // synthesis otherwise adds a consensus term that leaves the raw reset on a functional path.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
