@@ -12,6 +12,8 @@ set_dont_use $dont_use
 
 # OUTLINE
 # The core holds the synthesized cells and the SRAMs at the target utilization, as a 3:2 rectangle.
+# Flops are counted at the area of the scan flops that replace them below, about a tenth of the
+# cell area, so the placed design starts near the target.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -20,6 +22,9 @@ set psum_rams {}
 set weight_rams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(\w+)$} [$master getName] -> kind flavor]} {
+        set master [[ord::get_db] findMaster "[dict get $scan_masters $kind]_ASAP7_75t_$flavor"]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -56,7 +61,7 @@ initialize_floorplan \
     -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "outline: lanes %d, cells %.1f um2, SRAMs %.1f um2" $lanes $cell_area $macro_area]
+puts [format "outline: lanes %d, cells with scan flops %.1f um2, SRAMs %.1f um2" $lanes $cell_area $macro_area]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2), utilization %.1f%%" \
     $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

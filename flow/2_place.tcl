@@ -53,8 +53,8 @@ proc flop_location {name} {
     list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each chain runs up the west half of its strip from the south edge and back down the east half, so it
-# starts and ends near its ports.
+# Each chain runs up the west half of its strip and back down the east half, so both of its ends lie
+# near the south edge, where the scan ports are.
 proc order_strip {flops} {
     set by_x [lsort -integer -index 1 [lmap flop $flops {flop_location $flop}]]
     set half [expr {[llength $by_x] / 2}]
@@ -176,6 +176,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_file
 global_connect
 
+# SRAM CLOCK GATES
+# Each SRAM's own clock gate stands at its clock pin, so the gated clock wire stays short.
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set pin [$inst findITerm clk]
+    foreach iterm [[$pin getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+            lassign [$pin getAvgXY] found x y
+            $gate setLocation $x $y
+        }
+    }
+}
+
 # REPAIR
 # Timing is reported before repair too, because that figure judges the RTL.
 estimate_parasitics -placement
@@ -184,7 +198,7 @@ report_stage 2_place.global
 # Every port gets a buffer of its own, and repair_design builds the scan_en tree with the others.
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement

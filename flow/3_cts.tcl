@@ -24,14 +24,15 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
-# Each SRAM takes the leaf net of its own clock that is driven nearest to its clock pin.
+# Each SRAM takes the leaf net of its own clock that is driven nearest to its clock pin, following
+# buffers only so the polarity stays.
 proc leaf_nets {net} {
     set leaves {}
     set driven 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+        if {[string match BUF* [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend leaves {*}[leaf_nets [$output getNet]]
@@ -84,6 +85,8 @@ foreach entry $sram_clocks {
 # In shift the tester drives rst_n and cfg_rst_n straight into the reset synchronizers, whose clock
 # comes through the tree, and their removal check is timed only in that mode. A short delay line in
 # front of the clear pins covers it at every corner, out of the 889 ps that the assertion may take.
+# The cells are kept from repair, which would otherwise take them out as needless buffers. Their
+# nets get names of their own, because a netlist reader rejects a net and a cell of one name.
 set clear_pins [dict create]
 foreach inst [$block getInsts] {
     if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
@@ -101,7 +104,7 @@ dict for {net_name pins} $clear_pins {
         $delay setLocation {*}$position
         $delay setPlacementStatus PLACED
         [$delay findITerm A] connect $net
-        set net [odb::dbNet_create $block "reset_delay_${line}_$stage"]
+        set net [odb::dbNet_create $block "reset_delay_net_${line}_$stage"]
         [$delay findITerm Y] connect $net
         incr stage
     }
@@ -109,54 +112,18 @@ dict for {net_name pins} $clear_pins {
         $pin disconnect
         $pin connect $net
     }
+    foreach stage_number [lsearch -all $reset_delay_cells *] {
+        [$block findInst "reset_delay_${line}_$stage_number"] setDoNotTouch 1
+        [$block findNet "reset_delay_net_${line}_$stage_number"] setDoNotTouch 1
+    }
     incr line
 }
 global_connect
 
-# Each SRAM gate then moves up its branch of the tree, through buffers only, to the net whose
-# arrival lets the SRAM clock meet the mean arrival at the flops, because a gate hung on a leaf
-# adds its own delay on top of the leaf's.
+# CLOCK GATE BALANCE
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set flop_arrivals [lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    expr {[get_property $pin arrival_max_rise]}
-}]
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-foreach entry $sram_clocks {
-    set net [[[lindex $entry 0] findITerm clk] getNet]
-    set gate ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            set gate [$iterm getInst]
-        }
-    }
-    if {$gate eq ""} continue
-    set gate_name [$gate getName]
-    set clock_in [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
-    set clock_out [expr {[get_property [get_pins $gate_name/GCLK] arrival_max_rise]}]
-    set target [expr {$flop_mean - ($clock_out - $clock_in)}]
-    set best [[$gate findITerm CLK] getNet]
-    set best_gap [expr {abs($clock_in - $target)}]
-    set branch $best
-    while 1 {
-        set driver ""
-        foreach iterm [$branch getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set branch [[$driver findITerm A] getNet]
-        set arrival [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-        if {abs($arrival - $target) < $best_gap} {
-            set best $branch
-            set best_gap [expr {abs($arrival - $target)}]
-        }
-    }
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $best
-    puts [format "clock: %s on %s, %.0f ps from the aim" [$gate getName] [$best getName] $best_gap]
-}
+balance_clock_gates -placement
 
 # Port delays follow the tree from here on, so the constraints are read again.
 set ::clock_tree_built 1
@@ -168,8 +135,8 @@ report_clock_latency -digits 1 >> $results_dir/3_cts.skew.rpt
 
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -17,10 +17,14 @@ global_route -verbose -congestion_report_file $results_dir/4_groute.congestion.r
 estimate_parasitics -global_routing
 report_stage 4_groute.before
 
+# CLOCK GATE BALANCE
+# Resizing after the tree and the routed wires can leave a gate late again.
+balance_clock_gates -global_routing
+
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

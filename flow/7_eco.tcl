@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 # TIMING REPAIR
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -70,6 +70,86 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# CLOCK GATES
+# A gate hung on a leaf adds its own delay on top of the leaf's, which puts an SRAM clock or a large
+# group of flops well after the rest. Every flop is on a port path through scan_en, so each must stay
+# within 5% of the period of the mean arrival. Each gate whose registers arrive late therefore moves
+# up its branch, through buffers only, to the net whose arrival brings them nearest the mean. Gates
+# are taken from the root down, so a gate is judged after the gates above it have moved.
+proc pin_arrival {iterm} {
+    expr {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$master isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc balance_clock_gates {estimate} {
+    set block [ord::get_db_block]
+    set flop_arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend flop_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates [list $inst [pin_arrival [$inst findITerm CLK]]]
+        }
+    }
+    foreach entry [lsort -real -index 1 $gates] {
+        set gate [lindex $entry 0]
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set sinks [clock_sinks $output]
+        if {![llength $sinks]} continue
+        set late [expr {[tcl::mathop::+ {*}[lmap sink $sinks {pin_arrival $sink}]] / [llength $sinks] - $flop_mean}]
+        if {$late < $::gate_skew_limit} continue
+        set target [expr {[pin_arrival [$gate findITerm CLK]] - $late}]
+        set best [[$gate findITerm CLK] getNet]
+        set best_gap $late
+        set branch $best
+        while 1 {
+            set driver ""
+            foreach iterm [$branch getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set branch [[$driver findITerm A] getNet]
+            set gap [expr {abs([pin_arrival [$driver findITerm A]] - $target)}]
+            if {$gap < $best_gap} {
+                set best $branch
+                set best_gap $gap
+            }
+        }
+        if {$best ne [[$gate findITerm CLK] getNet]} {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $best
+            estimate_parasitics $estimate
+            puts [format "clock: %s was %.0f ps late, now on %s" [$gate getName] $late [$best getName]]
+        }
+    }
+}
+
 # CHECKS
 # Input ports that drive nothing (reserved and unused bits) are listed by the timer as unconstrained
 # endpoints once repair has removed their dangling buffers. They are reported, not failed.

@@ -1,12 +1,7 @@
 source flow/settings.tcl
+source flow/helpers.tcl
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $flavor]_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-}
+read_lefs
 read_def $::env(LAYOUT_DEF)
 
 # Supply straps hide the cells at this scale, so they are left out, and wires are drawn only when asked.

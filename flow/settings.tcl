@@ -4,7 +4,6 @@ set library_dir $platform_dir/lib/NLDM
 set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/bsc.v"}]
 set sdc_file constraints/bsc_func.sdc
-set shift_sdc_file constraints/bsc_shift.sdc
 set top bsc
 
 # LIBRARIES
@@ -35,7 +34,6 @@ set pin_spacing_tracks 3
 
 # POWER GRID
 set rail_width 0.018
-set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0}
@@ -52,18 +50,21 @@ set pin_layers_vertical {M5 M7}
 set place_density 0.62
 set place_seed 1
 
+# REPAIR
+set slew_margin 20                   ;# percent kept in hand against the extracted slew
+set setup_margin 10.0                ;# ps, for the gap between the flow's extraction and sign-off's
+set hold_margin 20.0                 ;# ps, for the gap between routing estimates and extraction
+
 # SCAN
 set scan_chains 16
-set config_chain 15
-set synchronizer_patterns {*sync*}         ;# flops that never end a chain, besides those found by timing
+set synchronizer_patterns {*sync*}    ;# flops that never end a chain, besides those found by timing
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin 10.0                 ;# ps, for the fast corner after extraction
-set slew_margin 20                   ;# percent kept in hand against the extracted slew
+set gate_skew_limit 15.0             ;# ps after the mean arrival at which a clock gate moves up the tree
 set sram_clock_gate ICGx4_ASAP7_75t_R
 set reset_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

@@ -8,6 +8,7 @@ PNR_NETLIST ?= $(SYNTH_DIR)/bsc.v
 FLOW_SHARED = flow/settings.tcl flow/helpers.tcl constraints/bsc_func.sdc
 PICTURE = doc/images/bsc_place.png
 PICTURE_STAGE ?= 2_place
+ECO_SPEF_DIR ?=
 
 .PHONY: floorplan place cts groute route finish gds eco views picture
 
@@ -16,14 +17,14 @@ place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 groute: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_droute.odb
-finish: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds
+finish: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.v
 eco: $(PNR_DIR)/7_eco.odb
 views: $(PNR_DIR)/views.done
 picture: $(PICTURE)
 
 # $(call run_stage,NAME): flow/NAME.tcl on the stage before, timed into NAME.time
 run_stage = mkdir -p $(PNR_DIR) && /usr/bin/time -f '$(1) %e s %M kB' -o $(PNR_DIR)/$(1).time \
-	env PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) $(call pnr_session,flow/$(1).tcl,$(PNR_DIR)/$(1).log) \
+	env PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call pnr_session,flow/$(1).tcl,$(PNR_DIR)/$(1).log) \
 	&& cat $(PNR_DIR)/$(1).time
 
 # $(call stage_rules,NAME,INPUTS): a stage that reruns when the content of its inputs changes
@@ -45,11 +46,14 @@ $(eval $(call stage_rules,5_droute,$(PNR_DIR)/4_groute.odb))
 $(eval $(call stage_rules,6_finish,$(PNR_DIR)/5_droute.odb))
 $(eval $(call stage_rules,7_eco,$(PNR_DIR)/6_finish.odb))
 
-# Sign-off reads the finished layout as a DEF, and its GDS is merged by KLayout from that DEF and the
-# kit's cell GDS.
+# Sign-off reads the finished layout as a DEF and a netlist, and its GDS is merged by KLayout from
+# that DEF and the kit's cell GDS.
 gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_finish.def
+	cp $< $@
+
+$(PNR_DIR)/6_final.v: $(PNR_DIR)/6_finish.v
 	cp $< $@
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
