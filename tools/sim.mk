@@ -1,4 +1,7 @@
 # GATE-LEVEL SIMULATION
+# The makefile that includes this one keeps its own default goal.
+verif_default_goal := $(.DEFAULT_GOAL)
+
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
@@ -8,7 +11,9 @@ VERIF_THREADS = 4
 # The routed netlist when it is newer than the placed one, else the placed one. A routed netlist of an
 # earlier placement does not match the chain list that the last placement wrote.
 ROUTED_STAGE ?= $(PNR_DIR)/6_finish
-GATE_NETLIST ?= $(shell test $(ROUTED_STAGE).v -nt $(PNR_DIR)/2_place.v && echo $(ROUTED_STAGE).v || echo $(PNR_DIR)/2_place.v)
+ifndef GATE_NETLIST
+GATE_NETLIST := $(shell test $(ROUTED_STAGE).v -nt $(PNR_DIR)/2_place.v && echo $(ROUTED_STAGE).v || echo $(PNR_DIR)/2_place.v)
+endif
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 
 KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -76,15 +81,30 @@ fourstate-layout: $(CELL_MODELS)
 # at its end, so it exits through the time limit.
 POWER_RUNS = workload partial idle
 POWER_DIR = $(VERIF_DIR)/power
+POWER_STAGE = $(basename $(GATE_NETLIST))
 POWER_SDC = constraints/bsc_func.sdc
 
 .PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.window $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.saif
 
 power-activity: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
 
+# The netlist, DEF and parasitics are copied together. A stage writes its DEF, then its netlist, then
+# its parasitics, so files out of that order are from two runs of the flow.
 $(POWER_DIR)/netlist.v: FORCE
+	test ! $(POWER_STAGE).def -nt $(GATE_NETLIST) || { echo "$(POWER_STAGE).def is newer than $(GATE_NETLIST)"; exit 1; }
+	test ! -e $(POWER_STAGE).spef || test ! $(GATE_NETLIST) -nt $(POWER_STAGE).spef \
+		|| { echo "$(GATE_NETLIST) is newer than $(POWER_STAGE).spef"; exit 1; }
+	$(call snapshot,$(POWER_STAGE).def,$(POWER_DIR)/layout.def)
+	if test -e $(POWER_STAGE).spef; then $(call snapshot,$(POWER_STAGE).spef,$(POWER_DIR)/layout.spef); \
+		else rm -f $(POWER_DIR)/layout.spef; fi
 	$(call snapshot,$(GATE_NETLIST),$@)
 	echo "$(GATE_NETLIST)" > $(POWER_DIR)/netlist.source
+	{ sha256sum $(POWER_DIR)/layout.def; test ! -e $(POWER_DIR)/layout.spef || sha256sum $(POWER_DIR)/layout.spef; } \
+		| sha256sum > $(POWER_DIR)/layout.sha256.new
+	cmp -s $(POWER_DIR)/layout.sha256.new $(POWER_DIR)/layout.sha256 \
+		&& rm $(POWER_DIR)/layout.sha256.new || mv $(POWER_DIR)/layout.sha256.new $(POWER_DIR)/layout.sha256
+
+$(POWER_DIR)/layout.sha256: $(POWER_DIR)/netlist.v ;
 
 $(POWER_DIR)/%.bench.log: $(POWER_DIR)/netlist.v $(CELL_MODELS)
 	$(call gate_sim,$<) -f tb/bench.f --top bsc_tb +test=$* +seed=1 > $@.partial 2>&1 \
@@ -111,25 +131,26 @@ $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window $(POWER_DIR)/netlist.v $(CELL_MO
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.window tests/power/saif_pins.py
 	read start end < $(POWER_DIR)/$*.window; \
-	python3 tests/power/saif_pins.py $(POWER_DIR)/netlist.v $< --duration $$((end - start)) -o $@
+	python3 tests/power/saif_pins.py $(POWER_DIR)/netlist.v $< --duration $$((end - start)) -o $@.partial
+	mv $@.partial $@
 
 # POWER REPORTS
-# The reports need the parasitics of the routed layout, so the activity must come from its netlist.
+# Only the routed stage has parasitics, so a report on the placed netlist stops here.
 power-reports: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif checks/power.tcl
-	for file in $(ROUTED_STAGE).v $(ROUTED_STAGE).def $(ROUTED_STAGE).spef; do \
-		test -e $$file || { echo "$$file does not exist"; exit 1; }; \
-	done
-	cmp -s $(POWER_DIR)/netlist.v $(ROUTED_STAGE).v \
-		|| { echo "the activity was taken on $$(cat $(POWER_DIR)/netlist.source), not on $(ROUTED_STAGE).v"; exit 1; }
-	DEF=$(ROUTED_STAGE).def SPEF=$(ROUTED_STAGE).spef SDC=$(POWER_SDC) ACTIVITY=$< REPORT=$@.partial \
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif $(POWER_DIR)/layout.sha256 checks/power.tcl
+	test -e $(POWER_DIR)/layout.spef \
+		|| { echo "$$(cat $(POWER_DIR)/netlist.source) has no parasitics, the reports need the routed layout"; exit 1; }
+	DEF=$(POWER_DIR)/layout.def SPEF=$(POWER_DIR)/layout.spef SDC=$(POWER_SDC) ACTIVITY=$< REPORT=$@.partial \
 		openroad -exit -no_init -no_splash checks/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
 		|| { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
 	grep FIGURE $(POWER_DIR)/$*.power.log
 	mv $@.partial $@
 
 power-ratio: power-reports
-	python3 checks/power_ratio.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) | tee $(POWER_DIR)/ratio.log
+	status=0; python3 checks/power_ratio.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) \
+		> $(POWER_DIR)/ratio.log || status=$$?; cat $(POWER_DIR)/ratio.log; exit $$status
 
 FORCE:
+
+.DEFAULT_GOAL := $(verif_default_goal)
