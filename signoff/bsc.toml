@@ -30,6 +30,8 @@ reason = "the scan chains are stitched after global placement"
 
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[allow]]
 what = "constant_output"
