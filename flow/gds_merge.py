@@ -17,6 +17,7 @@ layer_map = re.search(r"<layer-map>layer_map\((.*)\)</layer-map>", lefdef).group
 entries = [entry.strip("'") for entry in layer_map.split("';'")]
 
 # DEF
+srams = ("fakeram_256x128", "fakeram7_256x32")
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", name) for name in (
@@ -24,8 +25,7 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x128.lef",
-    "fakeram7_256x32.lef",
+    *(f"{sram}.lef" for sram in srams),
 )]
 config.layer_map = db.LayerMap.from_string("\n".join(entries))
 config.read_lef_with_def = False
@@ -36,11 +36,18 @@ layout.dbu = 0.00025
 layout.read(layout_def, options)
 
 # CELLS
-# The cell GDS replaces the abstracts that came from LEF. The SRAMs have no GDS and keep their LEF view.
+# The cell GDS replaces the abstracts that came from LEF.
 cell_options = db.LoadLayoutOptions()
 cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for flavor in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"), cell_options)
+
+# SRAMS
+# The kit has no layout for its SRAMs, so their cells are left empty and stand as black boxes. Their
+# LEF pins must not be streamed as metal, because many signal pins stop 24 nm short of a supply pin on
+# M4, which breaks the 40 nm of rule M4.S.2 where a drawn macro would not.
+for sram in srams:
+    layout.cell(sram).clear()
 
 # OUTPUT
 save = db.SaveLayoutOptions()
