@@ -8,7 +8,7 @@ read_libraries slow
 read_verilog $netlist
 link_design $top
 read_constraints $sdc_file
-set_dont_use $dont_use
+restrict_cells
 
 # OUTLINE
 # The core holds the synthesized cells and the SRAMs at the target utilization, as a 3:2 rectangle.

@@ -6,7 +6,7 @@ read_libraries slow
 read_db $results_dir/1_floorplan.odb
 read_constraints $sdc_file
 set_parasitics
-set_dont_use $dont_use
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
@@ -195,9 +195,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_stage 2_place.global
 
-# Every port gets a buffer of its own, and repair_design builds the scan_en tree with the others.
+# Every port gets a buffer of its own, and the electrical repair builds the scan_en tree.
 buffer_ports
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT

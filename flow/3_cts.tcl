@@ -6,7 +6,7 @@ read_libraries {slow fast}
 read_db $results_dir/2_place.odb
 read_constraints $sdc_file
 set_parasitics
-set_dont_use $dont_use
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SRAM CLOCK PINS
@@ -134,7 +134,7 @@ report_clock_skew -digits 1 > $results_dir/3_cts.skew.rpt
 report_clock_latency -digits 1 >> $results_dir/3_cts.skew.rpt
 
 # TIMING REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 set_parasitics
-set_dont_use $dont_use
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
@@ -22,7 +22,7 @@ report_stage 4_groute.before
 balance_clock_gates -global_routing
 
 # TIMING REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 set_parasitics
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FILL
@@ -23,15 +24,27 @@ detailed_route \
     -top_routing_layer $top_layer \
     -output_drc $results_dir/5_droute.drc.rpt \
     -verbose 1
-check_antennas -report_file $results_dir/5_droute.antenna.rpt
-
-# CHECKS
 set violations [detailed_route_num_drvs]
 if {$violations} {
     error "$violations routing violations, see $results_dir/5_droute.drc.rpt"
 }
+
+# ROUTED REPAIR
+# Hold near the margin can fail once the wires are extracted, mostly on port paths, so one round of
+# repair runs on the router's extraction.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_droute.spef
+read_spef $results_dir/5_droute.spef
+report_stage 5_droute.before
+routed_repair_round 5_droute
+check_antennas -report_file $results_dir/5_droute.antenna.rpt
+
+# CHECKS
+check_placement -verbose
 check_macros
 check_supplies
-estimate_parasitics -global_routing
-report_stage 5_droute
 save_stage 5_droute
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_droute.spef
+read_spef $results_dir/5_droute.spef
+report_stage 5_droute

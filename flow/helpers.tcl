@@ -40,6 +40,14 @@ proc read_lefs {} {
     }
 }
 
+# CELL CHOICE
+# The fractional drives stay barred as in the platform, except the hold delay cells, which pad a hold
+# path in far less area than a chain of buffers.
+proc restrict_cells {} {
+    set_dont_use $::dont_use
+    unset_dont_use [get_lib_cells $::hold_cells]
+}
+
 # CONSTRAINTS
 # Object queries are made strict while the SDC is read, so a name that matches nothing stops the
 # stage instead of leaving a warning in the log.
@@ -147,6 +155,72 @@ proc balance_clock_gates {estimate} {
             estimate_parasitics $estimate
             puts [format "clock: %s was %.0f ps late, now on %s" [$gate getName] $late [$best getName]]
         }
+    }
+}
+
+# ELECTRICAL REPAIR
+# Sign-off holds every net to its slew and capacitance limits whatever case analysis makes of it,
+# while the timer gives no slew to a net that case analysis holds constant. The test enables of the
+# clock gates are such nets in both modes, so repair runs with the test mode free, and the
+# constraints are read again afterwards.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports $::test_mode_ports]
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+    read_constraints $::sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# ROUTED REPAIR
+# One round of repair on routed wires: the fill comes out, repairs run on the parasitics that are
+# loaded, every net on a new, moved or resized cell loses its wires, and the router puts them back
+# and then routes once more with the fill in place, so fill and wires cannot clash.
+proc routed_repair_round {name} {
+    set block [ord::get_db_block]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_electrical
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -setup_margin $::setup_margin -hold_margin $::routed_hold_margin
+    detailed_placement
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set cell [$inst getName]
+        if {[dict exists $cells_before $cell]
+            && [dict get $cells_before $cell] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "repair: [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $::results_dir/$name.drc.rpt -verbose 1
+    filler_placement $::fill_masters
+    global_connect
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $::results_dir/$name.drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations} {
+        error "$violations routing violations, see $::results_dir/$name.drc.rpt"
     }
 }
 

@@ -13,6 +13,7 @@ set cell_groups {INVBUF SIMPLE AO OA SEQ}
 set corner_names {slow SS fast FF typical TT}
 set macro_masters {fakeram_256x128 fakeram7_256x32}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASRHQN*}
+set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # FLOORPLAN
 set target_utilization 0.53
@@ -52,8 +53,10 @@ set place_seed 1
 
 # REPAIR
 set slew_margin 20                   ;# percent kept in hand against the extracted slew
+set test_mode_ports scan_mode
 set setup_margin 10.0                ;# ps, for the gap between the flow's extraction and sign-off's
-set hold_margin 20.0                 ;# ps, for the gap between routing estimates and extraction
+set hold_margin 10.0                 ;# ps, for the gap between estimated and extracted wires
+set routed_hold_margin 3.0           ;# ps, on the router's extraction, which is near sign-off's
 
 # SCAN
 set scan_chains 16
