@@ -577,3 +577,40 @@ for 5, so the count of the first synthesis in ``runs/`` decides. Five lanes
 bring ten SRAMs and a third channel, about 218 x 145 um, and the floorplan
 script lays that out from ``LANES`` without change. The locked cell ceiling
 is 100,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca2ec65, together with the outline and the pin
+placement below. Later RTL changes need a reason from a report, a review or a
+failing test, and a change after the freeze is made as an ECO on the frozen
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 207.36
+     - 140.40
+     - 29,113
+   * - Core
+     - 203.04
+     - 136.08
+     - 27,630
+
+The core is 2.16 um inside the die on every side. The outline was sized by
+the floorplan stage for 53% utilization with every flop counted at the area of
+its scan replacement (53.0% at the floorplan of the frozen netlist).
+
+Pins are placed by edge and interface:
+
+- west: ``ing_smp_*`` and ``ing_sec_*``, on M4 and M6
+- east: ``egr_*``, on M4 and M6
+- north: ``reg_*``, ``cfg_clk`` and ``cfg_rst_n``, within 60 um of the west
+  end, over the register block, on M5 and M7
+- south: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in`` and
+  ``scan_out``, on M5 and M7
