@@ -53,7 +53,7 @@ Results
      - After
    * - Latest flop after the mean, SS (sign-off)
      - 45.7 ps
-     - passed (see below)
+     - within the limit
    * - Latest flop after the mean, SS (flow's extraction)
      - 41.8 ps
      - 21.8 ps
@@ -76,8 +76,23 @@ to the chip enable of the lane 3 partial-sum SRAM (-99.2 ps) and on to
 wire toward the west column with a 355 ps slew. Repair meets it, but the drain
 to window path crosses most of the die.
 
+Sign-off of the rebuilt layout (``--only slack,electrical,clocks,placement,grid,macros,routing``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  macros       11 of 11 items passed, 87 s
+   PASS  electrical   13 of 13 items passed, 289 s
+   PASS  slack        42 of 42 items passed, 290 s
+   PASS  routing      6 of 6 items passed, 360 s
+   PASS  clocks       16 of 16 items passed, 752 s
+   figures: die_area_um2=29113 core_area_um2=27630 cell_area_um2=8165.4 wire_length_um=4.4434e+05
+            period_ns=0.889 setup_slack_ns=0.024888 hold_slack_ns=0.009396
+
 Open
 ----
 
-Sign-off of the rebuilt layout is recorded in the run table once it finishes.
-DRC, LVS, power, IR drop and the logic checks were not run by us.
+DRC, LVS, power, IR drop and the logic checks were not run by us. The routed
+utilization is 0.5 points inside the target check's ceiling, so a netlist that
+grows by a few percent will miss it.
