@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are in ps, at SS for
+setup and at the worse of SS and FF for hold. Up to placement they are the
+flow's own on estimated wires, after routing on its extraction, and in the
+sign-off rows sign-off's own. Area is the design area with taps, scan flops,
+the tree and repair buffers (macros excluded) unless the row says otherwise.
+Each record has the report lines, the cause, the fix and what went unchecked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``01-trial-synthesis``
+     - synthesis at 3, 4, 5 lanes
+     - +3 to +5 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 7,033 cells at 4 lanes
+   * - ``02-synthesis-port-budgets``
+     - synthesis
+     - -107, then met
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``03-synthesis-equivalence``
+     - synthesis, placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``10-first-placement``
+     - placement with scan
+     - -5.3
+     - -15.4
+     - +15.8
+     - -
+     - -
+     - 15,228
+   * - ``11-sram-clocks-and-reset-removal``
+     - routed, sign-off timing
+     - met
+     - 0
+     - removal -56 (shift), fixed
+     - 0
+     - -
+     - -
+   * - ``12-first-routed-layout``
+     - routed, finish, ECO
+     - +30.3
+     - 0
+     - +5.8
+     - 0
+     - 0 (router)
+     - 15,459
+   * - ``13-outline-with-scan-area``
+     - routed, finish
+     - +22.9
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 15,487
+   * - ``30-first-signoff``
+     - whole sign-off
+     - +33.8
+     - 0
+     - +6.5
+     - 0
+     - 104 (M4.S.2)
+     - 8,289 cells
+   * - ``14-port-skew-and-test-enable-slew``
+     - routed, sign-off timing and clocks
+     - +24.9 (sign-off)
+     - 0
+     - +9.4
+     - 0
+     - 0 (router)
+     - 55.5% utilization
+   * - ``31-signoff-after-freeze``
+     - whole sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.5% utilization
