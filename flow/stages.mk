@@ -6,8 +6,7 @@ endif
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_DIR)/bsc.v
 FLOW_SHARED = flow/settings.tcl flow/helpers.tcl constraints/bsc_func.sdc
-PICTURE = doc/images/bsc_place.png
-PICTURE_STAGE ?= 2_place
+PICTURES = doc/images/bsc_place.png doc/images/bsc_final.png
 ECO_SPEF_DIR ?=
 
 .PHONY: floorplan place cts groute route finish gds eco views picture
@@ -20,7 +19,7 @@ route: $(PNR_DIR)/5_droute.odb
 finish: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.v
 eco: $(PNR_DIR)/7_eco.odb
 views: $(PNR_DIR)/views.done
-picture: $(PICTURE)
+picture: $(PICTURES)
 
 # $(call run_stage,NAME): flow/NAME.tcl on the stage before, timed into NAME.time
 run_stage = mkdir -p $(PNR_DIR) && /usr/bin/time -f '$(1) %e s %M kB' -o $(PNR_DIR)/$(1).time \
@@ -74,11 +73,14 @@ $(PNR_DIR)/views.done: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)
 	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/bsc.gds
 	touch $@
 
-# The picture is drawn by the open tool from the DEF, because it cannot read the router's database,
-# and cut to 16 colours (Debian's pngquant) to stay a few hundred kB.
-$(PICTURE): $(PNR_DIR)/$(PICTURE_STAGE).def flow/picture.tcl
+# The pictures are drawn by the open tool from the DEF of the placed (2_place) and the routed
+# (6_final) layout, because it cannot read the router's database, and cut to 16 colours (Debian's
+# pngquant) to stay a few hundred kB.
+doc/images/bsc_place.png: $(PNR_DIR)/2_place.def
+doc/images/bsc_final.png: $(PNR_DIR)/6_final.def
+doc/images/bsc_%.png: flow/picture.tcl
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(PNR_DIR)/picture.png PICTURE_WIDTH=1200 \
-		PICTURE_WIRES=$(if $(filter 5_% 6_% 7_%,$(PICTURE_STAGE)),true,false) \
-		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log
-	pngquant 16 --force --output $@ $(PNR_DIR)/picture.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(filter %.def,$^) PICTURE=$(PNR_DIR)/picture_$*.png PICTURE_WIDTH=1200 \
+		PICTURE_WIRES=$(if $(filter final,$*),true,false) \
+		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_$*.log
+	pngquant 16 --force --output $@ $(PNR_DIR)/picture_$*.png
