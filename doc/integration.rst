@@ -163,12 +163,15 @@ rail. In the chip the drops of the block and of the chip's grid add, so the
 chip's grid must stay within what is left of the chip's limit.
 
 The analysis feeds the block at every crossing of a chip M8 strap (horizontal)
-with the block's M7 straps, at a chip strap pitch of 20 um. This pitch is an
-assumption of the analysis. If the chip's M8 straps are placed at a coarser
+with the block's M7 straps, at a chip strap pitch of 20 um for each net, the
+first VDD strap 5 um above the die's lower edge and each VSS strap 10 um above
+a VDD strap: 133 feed points a net. This pitch and offset are assumptions of
+the analysis. If the chip's M8 straps are placed at a coarser
 pitch, the block's drop must be analysed again at that pitch. Each partial-sum
 SRAM is taken at its 4 mW budget and each weight SRAM at 1.5 mW, on top of its
-Liberty power, so the result is an upper bound. The result is recorded in
-``runs/``.
+Liberty power, so the result is an upper bound. On the layout of sign-off
+run 31 the drop was 0.62% on VSS and 0.55% on VDD at TT
+(``runs/32-own-checks-on-final-layout.rst``).
 
 Hand-off views
 --------------

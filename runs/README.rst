@@ -99,3 +99,11 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 55.5% utilization
+   * - ``32-own-checks-on-final-layout``
+     - own checks and IR drop at the chip's feed points, run 31 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53.0% utilization (own count)
