@@ -69,3 +69,23 @@ module bsc_fourstate_tb;
   end
 
 endmodule
+
+// In the idle run's quiet window (bsc_tb.sram_quiet) no SRAM may be enabled. This watches the chip
+// enable of each SRAM instance, in the RTL and in the netlists alike, since both hold the macros
+// under their own module names. An X fails too.
+module bsc_fourstate_sram_watch (
+  input logic ce_in
+);
+
+  always @(posedge bsc_tb.clk)
+    if (bsc_tb.sram_quiet && ce_in !== 1'b0) begin
+      bsc_fourstate_tb.failed = 1'b1;
+      $display("FOURSTATE FAIL SRAM %m enabled (ce_in=%b) in the idle window (%0.3f ns)", ce_in, $realtime);
+      $error("four-state check failed");
+      $finish;
+    end
+
+endmodule
+
+bind fakeram_256x128 bsc_fourstate_sram_watch u_fourstate_sram_watch (.ce_in(ce_in));
+bind fakeram7_256x32 bsc_fourstate_sram_watch u_fourstate_sram_watch (.ce_in(ce_in));
