@@ -107,3 +107,11 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - -
      - -
      - 53.0% utilization (own count)
+   * - ``33-clean-rebuild-and-signoff``
+     - clean rebuild by make signoff; whole sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.5% utilization
