@@ -74,8 +74,8 @@ $(PNR_DIR)/views.done: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)
 	touch $@
 
 # The pictures are drawn by the open tool from the DEF of the placed (2_place) and the routed
-# (6_final) layout, because it cannot read the router's database, and cut to 16 colours (Debian's
-# pngquant) to stay a few hundred kB.
+# (6_final) layout, because it cannot read the router's database, and cut to 16 colours to stay a
+# few hundred kB. Debian's pngquant is installed the way CI installs its packages where it is missing.
 doc/images/bsc_place.png: $(PNR_DIR)/2_place.def
 doc/images/bsc_final.png: $(PNR_DIR)/6_final.def
 doc/images/bsc_%.png: flow/picture.tcl
@@ -83,4 +83,5 @@ doc/images/bsc_%.png: flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(filter %.def,$^) PICTURE=$(PNR_DIR)/picture_$*.png PICTURE_WIDTH=1200 \
 		PICTURE_WIRES=$(if $(filter final,$*),true,false) \
 		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_$*.log
+	command -v pngquant > /dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant 16 --force --output $@ $(PNR_DIR)/picture_$*.png
