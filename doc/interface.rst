@@ -144,6 +144,37 @@ register in the same cycle. ``ing_smp_ready``, ``ing_sec_ready``,
 ``egr_valid`` and ``reg_ack`` are forced low while their domain's synchronized
 reset is asserted.
 
+Reset release
+~~~~~~~~~~~~~
+
+Each reset is released through a two-flop synchronizer on its own clock, so a
+port opens a fixed number of edges after its reset input rises. Edge 1 is the
+first rising edge of the port's clock that takes the release. The chip's reset
+sequencer can start traffic at once, and the first transfers then take place
+at these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Low at
+     - First high at
+     - Condition
+   * - ``ing_smp_ready``, ``ing_sec_ready``
+     - ``clk`` edges 1 and 2
+     - ``clk`` edge 3
+     -
+   * - ``reg_ack``
+     - ``cfg_clk`` edges 1 to 6
+     - ``cfg_clk`` edge 7
+     - ``reg_req`` high at edge 3, an address outside the weight pages, and
+       ``rst_n`` released
+
+A register request is taken at edge 3 at the earliest. The core answers it
+within 3 ``clk`` cycles, which is less than one ``cfg_clk`` cycle at the
+specified periods, so the figure does not depend on the phase between the two
+clocks. A weight access can wait for the weight bank and finish later.
+
 Streams
 -------
 
@@ -238,6 +269,19 @@ lane to lane 0) that has a word waiting. When a drain finishes is not fixed,
 so in general a checker must compare each beam's words on their own. It can
 rely on the round-robin order only while it knows that lanes have words
 waiting, for example in the words that follow a long hold of ``egr_ready``.
+
+Latency
+~~~~~~~
+
+A PRB drains once it is complete. The latency is counted from the ``clk``
+edge at which the sample that completes the PRB transfers on the west port.
+With ``egr_ready`` held high, no word ahead of the PRB in egress, and no
+further sample pair for that lane in the meantime, the PRB's first word is
+presented (``egr_valid`` high) exactly 14 ``clk`` edges later. This holds
+whether the completing sample is the PRB's own last sample or a sample of
+another stream that passes the PRB. Drain reads take only the bank cycles
+that ingress leaves free, so samples for the same lane in the meantime make
+the latency longer.
 
 Register port
 -------------
