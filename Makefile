@@ -17,7 +17,7 @@ PNR_DIR = $(BUILD)/pnr
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth eq-synth eq-place sim lint cases model-test check-model check-floorplan check-cells check-ir-sources own-checks early signoff-fast ci-signoff signoff ci FORCE
+.PHONY: all synth eq-synth eq-place sim lint cases model-test check-model check-floorplan check-cells check-ir-sources own-checks early signoff-fast ci-signoff signoff ci timing-classes drc-windows drc-full FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -116,8 +116,46 @@ ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 signoff: finish views
-	$(MAKE) own-checks
+	$(MAKE) own-checks check-views
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
+
+# CLOSURE REPORTS
+# The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout.
+CLOSURE_DIR = $(BUILD)/closure
+DRC_RUNS ?= $(sort $(wildcard $(BUILD)/drc/default $(BUILD)/drc/seed*[0-9]))
+
+timing-classes: $(PNR_DIR)/6_final.def
+	mkdir -p $(CLOSURE_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+		DEF=$(PNR_DIR)/6_final.def SPEF=$(PNR_DIR)/6_finish.spef SDC=constraints/bsc_$$mode.sdc \
+		CORNER=$$corner MODE=$$mode openroad -exit -no_init -no_splash -threads $(THREADS) \
+		checks/timing_classes.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log || exit 1; \
+		grep -E '^(ENDPOINT|CLASS) ' $(CLOSURE_DIR)/$${mode}_$$corner.log > $(CLOSURE_DIR)/$${mode}_$$corner.txt; \
+	done; done
+
+# Each 'signoff run --only drc --seed N --out build/drc/seedN' checks a draw of the die's windows;
+# this lists the windows that the runs checked together.
+drc-windows:
+	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json
+
+# The flow's KLayout deck over the whole die, for the windows that the sign-off draw leaves out.
+# Its rules are then held to those that the sign-off runs found in the windows they checked.
+drc-full: $(BUILD)/drc/full.lyrdb
+	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json \
+		--full $(BUILD)/drc/full.lyrdb
+
+$(BUILD)/drc/full.lyrdb: $(PNR_DIR)/6_final.gds
+	mkdir -p $(dir $@)
+	klayout -b -rd in_gds=$< -rd report_file=$@ -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+		> $(BUILD)/drc/full.log 2>&1 || { tail -n 20 $(BUILD)/drc/full.log; exit 1; }
+
+# HAND-OFF VIEWS CHECK
+# The views are checked as make views left them, against the routed DEF, so that a damaged view is
+# found rather than written again. Run make views first.
+.PHONY: check-views
+
+check-views:
+	python3 checks/check_views.py --views $(PNR_DIR)/views --def $(PNR_DIR)/6_final.def --out $(BUILD)/checks/views
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.

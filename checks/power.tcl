@@ -92,9 +92,102 @@ if {$annotated_pct < [setting MIN_ANNOTATED_PCT 95]} {
   exit 1
 }
 
+# CONDITIONS
+# The nominal voltage and temperature are taken from the plain-text views, since the others are
+# compressed. Every view must agree.
+set conditions {}
+foreach library [concat $libraries [lmap macro $macros {file join $platform lib NLDM $macro.lib}]] {
+  if {[string match *.gz $library]} {
+    continue
+  }
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]
+      || ![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature]} {
+    puts "error: $library gives no nominal voltage or temperature"
+    exit 1
+  }
+  lappend conditions [format "%.2f V, %.0f C" $voltage $temperature]
+}
+set conditions [lsort -unique $conditions]
+if {[llength $conditions] != 1} {
+  puts "error: the $corner views disagree on their conditions: $conditions"
+  exit 1
+}
+
+# SRAM BUDGETS
+set limits [setting LIMITS signoff/bsc.limits.toml]
+set stream [open $limits]
+set budgets [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)\s*$} $line -> macro budget]} {
+    dict set budgets $macro $budget
+  }
+}
+close $stream
+
+# GROUPS
+# The timer's groups are read as JSON. It writes instance names with escaped brackets, which JSON
+# does not allow, so those escapes are dropped first.
+package require json
+proc power_json {args} {
+  sta::redirect_string_begin
+  report_power -format json -digits 6 {*}$args
+  return [json::json2dict [string map {"\\\[" "\[" "\\\]" "\]"} [sta::redirect_string_end]]]
+}
+set groups [power_json]
+set rows {}
+foreach {label group} {"clock tree" Clock registers Sequential logic Combinational} {
+  lappend rows $label [dict get $groups $group]
+}
+set standard {}
+foreach key {internal switching leakage total} {
+  dict set standard $key [expr {[dict get $groups Sequential $key] + [dict get $groups Combinational $key]
+    + [dict get $groups Clock $key]}]
+}
+lappend rows "standard cells" $standard "SRAMs, estimate" [dict get $groups Macro] block [dict get $groups Total]
+
 # REPORT
 set report [need REPORT]
-report_power -digits 4 > $report
+set run [setting RUN [file rootname [file tail $activity]]]
+set stream [open $report w]
+puts $stream "Power of [[ord::get_db_block] getName] in the $run run"
+puts $stream "Corner $corner, [lindex $conditions 0], routed layout with extracted parasitics"
+puts $stream [format "Activity from %s, %.1f%% of pins annotated" $activity $annotated_pct]
+puts $stream ""
+puts $stream [format "%-20s %10s %10s %10s %11s" Group Internal Switching Leakage "Total (mW)"]
+puts $stream [string repeat - 65]
+foreach {label figures} $rows {
+  puts $stream [format "%-20s %10.4f %10.4f %10.4f %11.4f" $label {*}[lmap key {internal switching leakage total} {
+    expr {1000 * [dict get $figures $key]}
+  }]]
+}
+puts $stream [string repeat - 65]
+puts $stream ""
+puts $stream [format "%-44s %-16s %11s %12s" "SRAM, estimate" Master "Total (mW)" "Budget (mW)"]
+puts $stream [string repeat - 86]
+foreach macro $macros {
+  set instances [get_cells -quiet -hierarchical -filter "ref_name == $macro" *]
+  if {[llength $instances] == 0} {
+    continue
+  }
+  if {![dict exists $budgets $macro]} {
+    puts "error: $limits gives no power budget for $macro"
+    exit 1
+  }
+  foreach figures [power_json -instances $instances] {
+    puts $stream [format "%-44s %-16s %11.4f %12.1f" [dict get $figures name] $macro \
+      [expr {1000 * [dict get $figures total]}] [dict get $budgets $macro]]
+  }
+}
+puts $stream [string repeat - 86]
+puts $stream "The SRAM figures are estimates, because the kit gives the SRAMs a typical Liberty view only."
+puts $stream ""
+puts $stream "Detail"
+close $stream
+
+report_power -digits 4 >> $report
 foreach macro $macros {
   set instances [get_cells -quiet -hierarchical -filter "ref_name == $macro" *]
   if {[llength $instances] == 0} {

@@ -20,35 +20,96 @@ class ReportError(Exception):
     pass
 
 
-def read_report(path):
-    """Return the group totals and, for each macro master, its instances' totals, in watts."""
+SUMMARY_ROWS = {"clock tree": "Clock", "registers": "Sequential", "logic": "Combinational",
+                "SRAMs, estimate": "Macro", "block": "Total"}
+SUMMARY_LINES = (
+    re.compile(r"^Power of \S+ in the \S+ run$"),
+    re.compile(r"^Corner \S+, .+, routed layout with extracted parasitics$"),
+    re.compile(r"^Activity from \S+, [\d.]+% of pins annotated$"),
+    re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total \(mW\)$"),
+    re.compile(r"^SRAM, estimate\s+Master\s+Total \(mW\)\s+Budget \(mW\)$"),
+    re.compile(r"^The SRAM figures are estimates\b.*$"),
+)
+SUMMARY_ROW = re.compile(rf"^({'|'.join(SUMMARY_ROWS)}|standard cells)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})$")
+SRAM_ROW = re.compile(rf"^(\S+)\s+(\S+)\s+({NUMBER})\s+({NUMBER})$")
+
+
+def close(first, second):
+    return abs(first - second) <= 0.001 * max(abs(first), abs(second)) + 1e-8
+
+
+def read_report(path, budgets):
+    """Return the group totals and, for each macro master, its instances' totals, in watts.
+
+    A report may open with a summary, above a 'Detail' line, that gives the groups and each SRAM in
+    mW. It must then agree with the timer's own report below that line, and each SRAM's budget with
+    the limits."""
     groups, instances = {}, {}
+    summary, srams = {}, {}
     master = None
     with open(path) as text:
-        for number, line in enumerate(text, 1):
-            line = line.strip()
-            if not line or set(line) == {"-"} or HEADER.match(line) or SHARES.match(line) or line.startswith("#"):
+        lines = text.read().splitlines()
+    has_summary = "Detail" in (line.strip() for line in lines)
+    detail = not has_summary
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or set(line) == {"-"}:
+            continue
+        if not detail:
+            if line == "Detail":
+                detail = True
                 continue
-            found = re.match(r"^Instances of (\S+)$", line)
+            if any(pattern.match(line) for pattern in SUMMARY_LINES):
+                continue
+            found = SUMMARY_ROW.match(line)
             if found:
-                master = found.group(1)
-                instances[master] = {}
+                summary[found.group(1)] = float(found.group(5)) / 1000
                 continue
-            found = GROUP_ROW.match(line)
-            if found and found.group(1) in GROUPS and master is None:
-                groups[found.group(1)] = float(found.group(5))
-                continue
-            found = INSTANCE_ROW.match(line)
-            if found and master is not None:
-                instances[master][found.group(5)] = float(found.group(4))
+            found = SRAM_ROW.match(line)
+            if found:
+                srams[found.group(1)] = (found.group(2), float(found.group(3)) / 1000, float(found.group(4)))
                 continue
             raise ReportError(f"{path}:{number}: cannot read '{line}'")
+        if HEADER.match(line) or SHARES.match(line) or line.startswith("#"):
+            continue
+        found = re.match(r"^Instances of (\S+)$", line)
+        if found:
+            master = found.group(1)
+            instances[master] = {}
+            continue
+        found = GROUP_ROW.match(line)
+        if found and found.group(1) in GROUPS and master is None:
+            groups[found.group(1)] = float(found.group(5))
+            continue
+        found = INSTANCE_ROW.match(line)
+        if found and master is not None:
+            instances[master][found.group(5).replace("\\", "")] = float(found.group(4))
+            continue
+        raise ReportError(f"{path}:{number}: cannot read '{line}'")
     missing = [group for group in GROUPS if group not in groups]
     if missing:
         raise ReportError(f"{path}: no {', '.join(missing)} row")
     listed = sum(sum(rows.values()) for rows in instances.values())
     if abs(listed - groups["Macro"]) > 0.01 * groups["Macro"] + 1e-6:
         raise ReportError(f"{path}: instances listed add up to {listed:.4g} W, the Macro group to {groups['Macro']:.4g} W")
+
+    # SUMMARY AGAINST THE DETAIL
+    if not has_summary:
+        return groups, instances
+    for row, group in SUMMARY_ROWS.items():
+        if row not in summary or not close(summary[row], groups[group]):
+            raise ReportError(f"{path}: summary row '{row}' does not match the {group} group")
+    standard = sum(groups[group] for group in STANDARD_CELL_GROUPS)
+    if "standard cells" not in summary or not close(summary["standard cells"], standard):
+        raise ReportError(f"{path}: summary row 'standard cells' does not match the three standard-cell groups")
+    detailed = {(name, master): watts for master, rows in instances.items() for name, watts in rows.items()}
+    if {(name, master) for name, (master, watts, budget) in srams.items()} != set(detailed):
+        raise ReportError(f"{path}: the SRAMs of the summary are not those of the detail")
+    for name, (master, watts, budget) in srams.items():
+        if not close(watts, detailed[(name, master)]):
+            raise ReportError(f"{path}: {name} takes {watts:.6g} W in the summary, {detailed[(name, master)]:.6g} W in the detail")
+        if master not in budgets or budget != budgets[master]:
+            raise ReportError(f"{path}: {name} has a budget of {budget} mW in the summary, {budgets.get(master)} mW in the limits")
     return groups, instances
 
 
@@ -63,7 +124,7 @@ def main():
     try:
         with open(args.limits, "rb") as limits:
             budgets = tomllib.load(limits)["power"]["macro_mw"]
-        reports = {run: read_report(getattr(args, run)) for run in ("workload", "partial", "idle")}
+        reports = {run: read_report(getattr(args, run), budgets) for run in ("workload", "partial", "idle")}
     except (OSError, KeyError, tomllib.TOMLDecodeError, ReportError) as error:
         print(f"error: {error}")
         return 1

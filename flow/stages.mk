@@ -18,7 +18,7 @@ groute: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_droute.odb
 finish: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.v
 eco: $(PNR_DIR)/7_eco.odb
-views: $(PNR_DIR)/views.done
+views: $(PNR_DIR)/views.done $(PNR_DIR)/views.power
 picture: $(PICTURES)
 
 # $(call run_stage,NAME): flow/NAME.tcl on the stage before, timed into NAME.time
@@ -58,20 +58,42 @@ $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_finish.v
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
 	python3 flow/gds_merge.py $< $@
 
+# HAND-OFF VIEWS
 # Timing views are written from the constraints without the driving cells, which would otherwise be
-# counted into every arc of the view.
+# counted into every arc of the view. Each corner, and each mode's constraints, takes a session of
+# its own, and the power reports of the routed layout are copied in beside them.
+VIEWS_DIR = $(PNR_DIR)/views
+VIEW_CORNERS = slow fast typical
+VIEW_MODES = func shift
+VIEW_INPUTS = $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/views.sdc \
+	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl $(FLOW_SHARED)
+
 $(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
 	mkdir -p $(PNR_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(PNR_DIR)/views.done: $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/views.sdc flow/views.tcl $(FLOW_SHARED)
-	for corner in slow fast typical; do \
-		export VIEW_CORNER=$$corner VIEW_SDC=$(PNR_DIR)/views.sdc; \
+$(PNR_DIR)/views.sha256: $(VIEW_INPUTS) FORCE
+	$(call input_digest,$@,$(VIEW_INPUTS),$(PNR_VERSION))
+
+# The mode sessions read the slow corner's parasitics, so they follow the corner sessions.
+write_views = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
+	&& for corner in $(VIEW_CORNERS); do \
+		export VIEW_CORNER=$$corner VIEW_SDC=$(PNR_DIR)/views.sdc VIEWS_DIR=$(VIEWS_DIR); \
 		$(call run_stage,views) || exit 1; \
 		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$corner.log; \
-	done
-	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/bsc.gds
-	touch $@
+	done \
+	&& for mode in $(VIEW_MODES); do \
+		export VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR); \
+		$(call run_stage,views) || exit 1; \
+		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$mode.log; \
+	done \
+	&& cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/bsc.gds
+
+$(PNR_DIR)/views.done: $(PNR_DIR)/views.sha256
+	@$(call when_changed,$<,$@,$(write_views) && touch $@)
+
+$(PNR_DIR)/views.power: $(PNR_DIR)/views.done $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+	$(foreach run,$(POWER_RUNS),cp $(POWER_DIR)/$(run).rpt $(VIEWS_DIR)/power_$(run).rpt &&) touch $@
 
 # The pictures are drawn by the open tool from the DEF of the placed (2_place) and the routed
 # (6_final) layout, because it cannot read the router's database, and cut to 16 colours to stay a
