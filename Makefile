@@ -62,6 +62,17 @@ $(EQ_DIR)/place.pass: $(EQ_DIR)/place.sha256 $(SYNTH_DIR)/bsc.v
 	@$(call when_changed,$<,$@,$(call reference,$(EQ_DIR)/place_reference.v,$(LANES),$(EQ_PLACE_DROPPED)) \
 		&& $(call equivalence,$(EQ_DIR)/place,$(EQ_PLACE_JOB),$(EQ_DIR)/place_reference.v,$(PNR_DIR)/2_place.v,$(SYNTH_DIR)/stages,$(EQ_PLACE_DROPPED)) && touch $@)
 
+# MUTANT PROOFS
+# Sequential equivalence of the RTL with a mutant patch applied to a copy, by open tools alone.
+# MUTANT28_PATCH can name another patch, which shows the check failing.
+FORMAL_DIR = $(BUILD)/formal
+MUTANT28_PATCH = tests/formal/mutant28.patch
+PROOF_SECONDS = 1200
+
+.PHONY: prove-mutant28
+prove-mutant28:
+	tests/formal/prove_patch.sh $(MUTANT28_PATCH) $(FORMAL_DIR)/mutant28 $(PROOF_SECONDS)
+
 # SIMULATION
 RUN ?= workload
 SEED ?= 1
