@@ -213,3 +213,81 @@ the specification (Function).
        new slot in which it sends sections. The boundary is detected from
        it.
      - Run ``config``
+
+Closure review
+--------------
+
+The signed-off layout was reviewed for what a chip team would still ask
+before accepting it. These findings changed a test or a record. None changed
+the RTL, the outline or the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The locked planned size was 100,000 cells, twice the specification's
+       50,000, so the size bar allowed 150,000 cells.
+     - low
+     - The limits now plan 50,000 cells (bar 75,000) and hold the die area
+       at the frozen outline. The design has 47,322 cells.
+     - Sign-off size and goals checks (run 39)
+   * - C2
+     - A reset synchronizer one stage shorter passed every run, so the reset
+       release latency that the chip's reset sequencer needs was not held.
+     - medium
+     - The interface document states the release edges of the west readies
+       and of ``reg_ack``, and the bench checks both cycle-exactly.
+     - Runs ``core_reset`` and ``cfg_reset`` (run 34)
+   * - C3
+     - A PRB that completes one cycle late, or a drain that starts one
+       cycle late from idle, passed every run, because no run checked the
+       completion latency.
+     - medium
+     - The interface document states 14 cycles from the completing sample
+       to the first egress word, and the ``window`` run checks it on two
+       timed PRBs.
+     - Run ``window`` (run 34)
+   * - C4
+     - A mutant that sets lane 3's drained flags on a stream clear was taken
+       as redundant by reading the RTL alone.
+     - low
+     - Proofs with the equivalence checker and with open tools both ended
+       undecided, so it stays a survivor. The record gives the invariant
+       that the reading relies on, and ``make prove-mutant28`` fails until
+       a proof completes.
+     - Not covered (run 35)
+   * - C5
+     - A weight SRAM enable stuck at 1 changes only power, and the bench may
+       not watch inside the design.
+     - low
+     - The four-state idle run fails when any SRAM is enabled in its quiet
+       window, and a planted fault holds that check to it.
+     - ``make fourstate``, fault ``weight_ram_enabled`` (run 37)
+   * - C6
+     - The sign-off DRC ran on 63 of the die's 315 windows, drawn toward the
+       busiest ones.
+     - medium
+     - Further sign-off draws, and the flow's deck over the whole die for
+       the windows that the draws did not reach.
+     - Run 36
+   * - C7
+     - The own checks had each been seen failing only by hand, so a later
+       change could leave a check that passes everything.
+     - medium
+     - Each own check that runs in minutes is a planted fault of the
+       sign-off configuration, and the rest are listed with their reasons.
+     - Sign-off faults check (run 37)
+   * - C8
+     - The abstract covered six threshold-voltage layers, the hand-off had
+       no shift-mode constraints or grouped power reports, and nothing held
+       the views to the layout.
+     - medium
+     - ``make views`` writes the full set, and ``make check-views`` holds
+       the abstract, models, netlist, GDS and power reports to the layout.
+     - ``make check-views``, fault ``view_pin_shifted`` (run 38)

@@ -53,8 +53,8 @@ accepted, and clears the map, the lane settings and the counters. The west
 source shares the core reset and must restart both streams at a section
 boundary. The first sample sent after the reset must be the first sample of
 the first descriptor sent after it. Both readies are low while
-the reset is asserted, and a transfer can take place in the first cycle after
-it ends.
+the reset is asserted and rise at the third ``clk`` edge after ``rst_n``
+rises (interface document, Reset release).
 
 The configuration must then be loaded again. The weight words survive the
 reset, but page 0 is active afterwards and page 1 is the loading page. A
@@ -173,39 +173,164 @@ Liberty power, so the result is an upper bound. On the layout of sign-off
 run 31 the drop was 0.62% on VSS and 0.55% on VDD at TT
 (``runs/32-own-checks-on-final-layout.rst``).
 
+Layer use and keep-outs
+-----------------------
+
+The block uses M1 to M7 everywhere inside its outline, and the abstract
+covers those layers with obstructions, so the chip must not place cells or
+route on M1 to M7 over the block. M8 and M9 carry nothing of the block and
+are left to the chip's grid and to routes that cross the block. Each SRAM
+has a 2 um halo inside the block. No keep-out is needed outside the outline,
+because every pin lies on the outline and the block's own placement stays
+inside its core.
+
+Scan test
+---------
+
+The block has 16 scan chains, stitched by location after placement. Each
+chain has its own ``scan_in`` and ``scan_out`` pin on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 13
+     - ``clk``
+     - 632
+   * - 14
+     - ``clk``
+     - 633
+   * - 15
+     - ``cfg_clk``
+     - 78
+
+Both clocks run at 10 ns in scan shift. With ``scan_mode`` high the two
+reset synchronizers are bypassed, so the tester drives ``rst_n`` and
+``cfg_rst_n`` straight to the flops. Every clock gate opens while both
+``scan_mode`` and ``scan_en`` are high. Capture takes place with ``scan_en``
+low and ``scan_mode`` still high, and the clock gates then follow their
+functional enables. The shift of all 16 chains on the routed netlist is
+recorded in ``runs/32-own-checks-on-final-layout.rst``.
+
+What the chip must not do
+-------------------------
+
+- Drive ``scan_mode`` or ``scan_en`` high in operation. ``scan_mode`` turns
+  the reset synchronizers off and passes the raw resets to the flops.
+- Stop ``clk`` or ``cfg_clk`` while the matching reset is asserted, since
+  the flops take the reset on a clock edge.
+- Add a pipeline flip-flop on the route from the framer's ready to
+  ``egr_ready`` (see Egress ready).
+- Count ``cfg_clk`` cycles for a register access instead of waiting for
+  ``reg_ack``.
+- Place its M8 straps at a pitch coarser than 20 um for each net without
+  analysing the block's IR drop again.
+- Route on M1 to M7 inside the outline.
+
+Power
+-----
+
+The power of one instance at TT (0.70 V, 25 C) on the routed layout, from
+the activity of three testbench runs, is given below in mW. The ``workload``
+run is full load, ``partial`` carries four streams with two beams enabled,
+and in ``idle`` the clocks run with no sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``workload``
+     - ``partial``
+     - ``idle``
+   * - Clock tree
+     - 3.67
+     - 1.78
+     - 1.27
+   * - Registers
+     - 6.30
+     - 2.22
+     - 0.13
+   * - Logic
+     - 4.11
+     - 0.89
+     - 0.05
+   * - Standard cells
+     - 14.09
+     - 4.89
+     - 1.45
+   * - SRAMs (estimate)
+     - 9.50
+     - 2.77
+     - 1.03
+   * - Block
+     - 23.59
+     - 7.66
+     - 2.48
+
+The block leaks 1.09 mW, of which 1.03 mW is in the SRAMs. The timing models
+carry no leakage, so the chip should take it from here. Every SRAM figure
+rests on the kit's typical-only SRAM views and is an estimate. The largest
+partial-sum SRAM takes 2.23 mW of its 4 mW budget and the largest weight SRAM
+0.15 mW of its 1.5 mW. The sign-off command adds the SRAM budgets to the
+Liberty power for its own power and IR figures, so its block power of 46.0 mW
+is an upper bound.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database into
-``build/views/``.
+``build/pnr/views/``, and ``make check-views`` holds them to the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Format
-     - Corners
+     - File
+     - Contents
    * - Layout
-     - GDSII
-     -
+     - ``bsc.gds``
+     - The routed layout. The SRAMs ``fakeram_256x128`` and
+       ``fakeram7_256x32`` are references to empty cells, four of each, which
+       the chip resolves from the SRAM library at its own merge.
    * - Abstract
-     - LEF
-     -
-   * - Timing model
-     - Liberty
-     - SS and FF
+     - ``bsc.lef``
+     - The outline, 319 signal pins, VDD and VSS as 19 M7 straps each, and
+       obstructions on M1 to M7. Nothing lies on M8 or M9.
+   * - Timing models
+     - ``bsc_slow.lib``, ``bsc_fast.lib``, ``bsc_typical.lib``
+     - SS (0.63 V, 100 C), FF and TT. Setup and hold on every timed input,
+       clock to output on every output, a recovery arc on ``rst_n`` and
+       ``cfg_rst_n``, and the capacitance of every pin.
    * - Netlist
-     - Verilog
-     -
+     - ``bsc.v``
+     - The routed netlist with the eight SRAM instances and the 16 scan
+       chains.
    * - Parasitics
-     - SPEF
-     - one file per corner
+     - ``bsc_slow.spef``, ``bsc_fast.spef``, ``bsc_typical.spef``
+     - One file per corner.
    * - Constraints
-     - SDC
-     - functional and scan shift
+     - ``bsc_func.sdc``, ``bsc_shift.sdc``
+     - The constraints of each mode as read on the routed layout.
+   * - Power
+     - ``power_workload.rpt``, ``power_partial.rpt``, ``power_idle.rpt``
+     - The reports behind the power table above.
 
-The three power reports (``workload``, ``partial`` and ``idle``) are
-recorded in ``runs/``. The SRAMs of the kit have only typical views, so
-every figure that rests on them is an estimate. This applies to SRAM timing
-in the Liberty models, SRAM power and IR drop. The state of sign-off and the
-measured results are given in the README.
+The models' setup and hold arcs already contain the block's 5% derates, while
+the clock-to-output arcs contain none. The chip must derate the instance's
+delays like those of any cell and must not add a check derate on it. The
+model's port delays count from the block's mean clock arrival at its port
+registers, like the port budgets above.
+
+The recovery arcs of ``rst_n`` and ``cfg_rst_n`` include the synchronizer's
+clock arrival and are optimistic by up to 236 ps at SS. The chip should time
+the assertion of the resets to the block's flat slack (471 ps at SS for
+``rst_n``), which ``runs/38-views.rst`` gives with the rest of the comparison.
+At every other port the models agree with flat timing within 5 ps at SS and
+FF, or the difference is listed there with its reason.
+
+No router has yet read the abstract. Its obstructions cover M1 to M7 over the
+whole outline, pins included, as the abstract writer draws them.
+
+The state of sign-off and the measured results are given in the README.

@@ -115,3 +115,43 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 55.5% utilization
+   * - ``34-bench-latency-mutants``
+     - bench: reset release and PRB latency, mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``35-mutant-28-and-overrun-points``
+     - equivalence proof of a mutant; rtl check compare points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``36-drc-whole-die``
+     - DRC over the whole die, run 33 layout
+     - -
+     - -
+     - -
+     - -
+     - 0 non-stock
+     - -
+   * - ``37-planted-faults``
+     - own checks as planted faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``38-views``
+     - hand-off views and their check, run 33 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
