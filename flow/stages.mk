@@ -92,7 +92,11 @@ write_views = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 $(PNR_DIR)/views.done: $(PNR_DIR)/views.sha256
 	@$(call when_changed,$<,$@,$(write_views) && touch $@)
 
-$(PNR_DIR)/views.power: $(PNR_DIR)/views.done $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+# The power reports are made by a make of their own, which chooses the simulated netlist only once the
+# routed one exists. As a prerequisite here they were chosen when this make started, which on an
+# empty build folder was the placed netlist.
+$(PNR_DIR)/views.power: $(PNR_DIR)/views.done FORCE
+	$(MAKE) power-reports
 	$(foreach run,$(POWER_RUNS),cp $(POWER_DIR)/$(run).rpt $(VIEWS_DIR)/power_$(run).rpt &&) touch $@
 
 # The pictures are drawn by the open tool from the DEF of the placed (2_place) and the routed
