@@ -155,3 +155,19 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - -
      - -
      - -
+   * - ``39-closure-signoff``
+     - whole sign-off on the updated limits, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.5% utilization
+   * - ``40-release``
+     - clean rebuild of release 1.0 with the release bars, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.5% utilization
