@@ -151,18 +151,13 @@ drc-windows:
 
 # The flow's KLayout deck over the whole die, for the windows that the sign-off draw leaves out.
 # Its rules are then held to those that the sign-off runs found in the windows they checked.
-# The deck runs in 25 um tiles on 8 threads: in its own hierarchical mode one rule ran single
-# threaded for over 20 minutes on this die.
 drc-full: $(BUILD)/drc/full.lyrdb
 	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json \
 		--full $(BUILD)/drc/full.lyrdb
 
 $(BUILD)/drc/full.lyrdb: $(PNR_DIR)/6_final.gds
 	mkdir -p $(dir $@)
-	sed -e 's/^tiles(1000.um)/tiles(25.um)/' -e '/^deep\s*$$/d' $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-		> $(BUILD)/drc/tiled.lydrc
-	grep -q '^tiles(25.um)' $(BUILD)/drc/tiled.lydrc && ! grep -q '^deep' $(BUILD)/drc/tiled.lydrc
-	klayout -b -rd in_gds=$< -rd report_file=$@ -r $(BUILD)/drc/tiled.lydrc \
+	klayout -b -rd in_gds=$< -rd report_file=$@ -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
 		> $(BUILD)/drc/full.log 2>&1 || { tail -n 20 $(BUILD)/drc/full.log; exit 1; }
 
 # HAND-OFF VIEWS CHECK

@@ -273,9 +273,10 @@ the RTL, the outline or the pins.
      - The sign-off DRC ran on 63 of the die's 315 windows, drawn toward the
        busiest ones.
      - medium
-     - Further sign-off draws, and the flow's deck over the whole die for
-       the windows that the draws did not reach.
-     - Run 36
+     - Eleven further sign-off draws reached 207 of the windows, all clean.
+       ``make drc-full`` runs the flow's deck over the whole die for the
+       other 108.
+     - Run 36 (108 windows still unchecked)
    * - C7
      - The own checks had each been seen failing only by hand, so a later
        change could leave a check that passes everything.

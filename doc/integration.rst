@@ -169,9 +169,10 @@ a VDD strap: 133 feed points a net. This pitch and offset are assumptions of
 the analysis. If the chip's M8 straps are placed at a coarser
 pitch, the block's drop must be analysed again at that pitch. Each partial-sum
 SRAM is taken at its 4 mW budget and each weight SRAM at 1.5 mW, on top of its
-Liberty power, so the result is an upper bound. On the layout of sign-off
-run 31 the drop was 0.62% on VSS and 0.55% on VDD at TT
-(``runs/32-own-checks-on-final-layout.rst``).
+Liberty power, so the result is an upper bound. On the layout of release 1.0,
+which is that of sign-off run 31, the drop was 0.62% on VSS and 0.55% on VDD
+at TT (``runs/32-own-checks-on-final-layout.rst``), and the release run gave
+0.62% for the worse rail (``runs/40-release.rst``).
 
 Layer use and keep-outs
 -----------------------
