@@ -76,7 +76,9 @@ latency depends on the phase of the two clocks and on waits for the weight
 bank, so the master must wait for ``reg_ack`` rather than count cycles. The
 request inputs and the ``reg_ack`` and ``reg_rdata`` outputs are timed to
 the 2.0 ns budgets below. A request that is raised during a core reset is
-held and completes after the reset ends.
+held and completes after the reset ends. After ``cfg_rst_n`` rises, the first
+acknowledge comes at the seventh ``cfg_clk`` edge at the earliest, for a
+request raised by the third edge (interface document, Reset release).
 
 Port budgets
 ------------

@@ -155,9 +155,13 @@ At FF every class holds between 7.7 and 32.9 ps, and at SS between 26.0 and
 
 In ``shift`` our own session reaches only 292 endpoints: the ports, the
 synchronizers and the flops whose clock passes no clock gate. With
-``scan_en`` and ``scan_mode`` held at 1, the timer takes only the falling
-clock edge through the kit's clock gates, whose clock arcs carry conditions
-on the test pin. We did not find why. The scan paths of the gated flops are
+``scan_en`` and ``scan_mode`` held at 1, the timer passes only the falling
+clock edge through the kit's clock gates. The gate's Liberty has two
+conditional clock arcs, both for a falling output, and one unconditional arc
+for both edges. With the test pin held at 1 one conditional arc is true, and
+the timer then drops the unconditional arc, so the rising edge never reaches
+the gated flops. A path report of one multiplier flop and its lane gate in
+``shift`` showed this. The scan paths of the gated flops are
 the same paths that ``func`` times, with the same hold uncertainty and a
 shorter period, and sign-off's own ``shift`` figures cover the whole mode.
 
