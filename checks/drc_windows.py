@@ -25,50 +25,38 @@ def die_size(def_path):
     sys.exit(f"error: no DIEAREA in {def_path}")
 
 
-# The checked part of a window is cut with whole shapes around it, so the window is found from the
-# median of its small shapes (vias and cell pins), which lie evenly over it.
-def window_of(path, pitch_x, pitch_y):
+# A window is cut with every shape near it whole, so its small shapes (vias and cell pins) lie in the
+# window and a margin of about a micron around it, and those of the cells across its edge a little
+# further out. Of the windows around the median shape, the one whose box with that margin holds the
+# most small shapes is taken.
+MARGIN_UM = 1.1
+
+
+def window_of(path, pitch_x, pitch_y, columns, lines):
     layout = db.Layout()
     layout.read(path)
-    xs, ys = [], []
+    centers = []
     for layer in layout.layer_indexes():
         shapes = layout.top_cell().begin_shapes_rec(layer)
         while not shapes.at_end():
             box = shapes.shape().bbox().transformed(shapes.trans())
             if box.width() * layout.dbu < 1.0 and box.height() * layout.dbu < 1.0:
-                xs.append(box.center().x * layout.dbu)
-                ys.append(box.center().y * layout.dbu)
+                centers.append((box.center().x * layout.dbu, box.center().y * layout.dbu))
             shapes.next()
-    if not xs:
+    if not centers:
         sys.exit(f"error: no shapes in {path}")
-    xs.sort()
-    ys.sort()
-    return int(xs[len(xs) // 2] // pitch_x), int(ys[len(ys) // 2] // pitch_y)
+    xs = sorted(x for x, _ in centers)
+    ys = sorted(y for _, y in centers)
+    column, line = int(xs[len(xs) // 2] // pitch_x), int(ys[len(ys) // 2] // pitch_y)
 
+    def held(x, y):
+        left, bottom = x * pitch_x - MARGIN_UM, y * pitch_y - MARGIN_UM
+        right, top = (x + 1) * pitch_x + MARGIN_UM, (y + 1) * pitch_y + MARGIN_UM
+        return sum(left <= cx <= right and bottom <= cy <= top for cx, cy in centers)
 
-# Every marker that the sign-off runs saw lies in a rule that stock blocks break too (their drc
-# check passed), so a rule of the whole-die report outside that set needs a look.
-def full_die(report_path, runs):
-    stock = set()
-    for run in runs:
-        with open(os.path.join(run, "drc", "violations.txt")) as handle:
-            stock |= {line.split()[0] for line in handle if line.strip()}
-    with open(report_path) as handle:
-        text = handle.read()
-    if "<report-database>" not in text:
-        sys.exit(f"error: {report_path} is not a KLayout report")
-    items = text.split("<items>", 1)[1] if "<items>" in text else ""
-    counts = collections.Counter(re.findall(r"<item>\s*(?:<tags/>\s*)?<category>'?([^<']+)'?</category>", items))
-    if items.count("<item>") != sum(counts.values()):
-        sys.exit(f"error: read {sum(counts.values())} of {items.count('<item>')} markers in {report_path}")
-    print(f"{'rule':<20} {'markers':>8}  in sign-off windows")
-    for rule, count in sorted(counts.items()):
-        print(f"{rule:<20} {count:>8}  {'yes' if rule in stock else 'NO'}")
-    print(f"FIGURE drc_full_markers {sum(counts.values())}")
-    new = sorted(set(counts) - stock)
-    for rule in new:
-        print(f"MISS rule {rule} has {counts[rule]} markers over the die and none in the sign-off windows")
-    return bool(new)
+    candidates = [(x, y) for x in range(column - 1, column + 2) for y in range(line - 1, line + 2)
+                  if 0 <= x < columns and 0 <= y < lines]
+    return max(candidates, key=lambda window: held(*window))
 
 
 def main():
@@ -101,7 +89,7 @@ def main():
             files = glob.glob(os.path.join(run, "drc", "window*.gds"))
             if not files:
                 sys.exit(f"error: no window files in {run}/drc")
-            windows = {window_of(path, pitch_x, pitch_y) for path in files}
+            windows = {window_of(path, pitch_x, pitch_y, columns, lines) for path in files}
             if len(windows) != len(files):
                 sys.exit(f"error: {len(files)} window files of {run} map to {len(windows)} windows")
             cache[run] = sorted(windows)

@@ -273,10 +273,10 @@ the RTL, the outline or the pins.
      - The sign-off DRC ran on 63 of the die's 315 windows, drawn toward the
        busiest ones.
      - medium
-     - Eleven further sign-off draws reached 207 of the windows, all clean.
-       ``make drc-full`` runs the flow's deck over the whole die for the
-       other 108.
-     - Run 36 (108 windows still unchecked)
+     - Twenty-five further sign-off draws reached 232 of the windows, all
+       clean. ``make drc-full`` runs the flow's deck over the whole die for
+       the other 83, but did not finish here.
+     - Run 36 (83 windows still unchecked)
    * - C7
      - The own checks had each been seen failing only by hand, so a later
        change could leave a check that passes everything.

@@ -83,9 +83,9 @@ Open items
   no proof completed (run 35).
 - Mutant 11 (a weight SRAM enable stuck at 1) survives sign-off's check and
   is caught only by the project's four-state idle run.
-- The sign-off DRC checks a draw of the die's windows. Twelve draws reached
-  207 of the 315 windows, all clean, and the flow's deck over the whole die
-  had not finished (run 36). The other 108 windows are unchecked.
+- The sign-off DRC checks a draw of the die's windows. Twenty-six draws
+  reached 232 of the 315 windows, all clean, and the flow's deck over the
+  whole die did not finish (run 36). The other 83 windows are unchecked.
 - The rtl check leaves 8 of 29,557 compare points (the window's overrun
   adds) to random cycles. The project's equivalence run covers them at the
   ports only (run 35).
