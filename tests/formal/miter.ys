@@ -1,30 +1,28 @@
+# The miter of the original (gold_window.sv) and the patched (gate_window.sv) bsc_window, each
+# with its clock gates rewritten as enables by tests/formal/gate_to_enable.py, as an AIGER model
+# on the one clock. Every input, rst_n and test_enable included, is free in every cycle.
+
 # ORIGINAL
-read_slang --top bsc_window -G LANES=4 gold/sim/ICGx1_ASAP7_75t_R.sv gold/rtl/bsc_clock_gate.sv gold/rtl/bsc_window.sv
-hierarchy -top bsc_window
+read_slang --top gold_window -G LANES=4 gold_window.sv
+hierarchy -top gold_window
 proc
 memory
 opt_clean
-flatten
-rename bsc_window gold
+rename gold_window gold
 design -stash gold
 
 # PATCHED
-read_slang --top bsc_window -G LANES=4 gate/sim/ICGx1_ASAP7_75t_R.sv gate/rtl/bsc_clock_gate.sv gate/rtl/bsc_window.sv
-hierarchy -top bsc_window
+read_slang --top gate_window -G LANES=4 gate_window.sv
+hierarchy -top gate_window
 proc
 memory
 opt_clean
-flatten
-rename bsc_window gate
+rename gate_window gate
 design -stash gate
 
 # MITER
-# The clock gates' latches and gated flops become logic on one global clock, with clk a free
-# input, so every clock pattern is covered.
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
-clk2fflogic
-opt_clean
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
 opt -fast
