@@ -26,8 +26,8 @@ reference = gatesyn ref --top bsc -G LANES=$(2) --threads $(THREADS) \
 	$(foreach port,$(3),--remove-port $(port)) --findings $(1).findings -o $(1) $(RTL_FILES)
 
 # SIMULATION
-# $(call simulate,TEST,SEED): one testbench run
-simulate = poppy sim -f rtl/files.f $(SIM_MODELS) -f tb/bench.f --top bsc_tb --threads $(THREADS) --seed $(2) +test=$(1) +seed=$(2)
+# $(call simulate,TEST,SEED[,FILE_LIST]): one testbench run, on rtl/files.f or another list
+simulate = poppy sim -f $(if $(3),$(3),rtl/files.f) $(SIM_MODELS) -f tb/bench.f --top bsc_tb --threads $(THREADS) --seed $(2) +test=$(1) +seed=$(2)
 
 # LINT
 # The simulation models stand in for the kit cells and macros that the RTL instantiates.
