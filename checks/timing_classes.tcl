@@ -45,6 +45,23 @@ foreach macro $macros {
 read_def [need DEF]
 set ::clock_tree_built 1
 read_sdc [need SDC]
+if {$mode eq "shift"} {
+  # The clock gates' test enable is scan_mode & scan_en. Held at 1 by the mode's case analysis,
+  # it leaves the gate's clock arcs conditional, OpenSTA passes no rising edge through the gate,
+  # and every gated register drops out of the report. Here scan_en is left free and only the scan
+  # flops' SE pins are held at 1, so that every register is timed on its shift path. scan_en
+  # itself stays at 1 throughout the mode, so its paths into the gates are no shift paths: they are
+  # left out here (false paths of this report only), and func times scan_en as a port.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] == 0} {
+    puts "error: no scan flop SE pins in mode $mode"
+    exit 1
+  }
+  set_case_analysis 1 $scan_enables
+  puts "NOTE shift mode: scan_en free, [llength $scan_enables] scan flop SE pins held at 1"
+}
 read_spef [need SPEF]
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
