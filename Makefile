@@ -69,9 +69,23 @@ FORMAL_DIR = $(BUILD)/formal
 MUTANT28_PATCH = tests/formal/mutant28.patch
 PROOF_SECONDS = 1200
 
-.PHONY: prove-mutant28
+.PHONY: prove-mutant28 bench-gate-rewrite
 prove-mutant28:
 	tests/formal/prove_patch.sh $(MUTANT28_PATCH) $(FORMAL_DIR)/mutant28 $(PROOF_SECONDS)
+
+# The proof rewrites bsc_window's clock gates as enables. These bench runs take the rewritten
+# original in place of rtl/bsc_window.sv, and must pass as the RTL does.
+REWRITE_RUNS = window:3 core_reset:3 random:1 random:2 workload:1 swap:1 errors:1
+bench-gate-rewrite:
+	mkdir -p $(FORMAL_DIR)/rewrite
+	python3 tests/formal/gate_to_enable.py rtl/bsc_window.sv $(FORMAL_DIR)/rewrite/bsc_window.sv
+	sed 's|^rtl/bsc_window.sv$$|$(FORMAL_DIR)/rewrite/bsc_window.sv|' rtl/files.f > $(FORMAL_DIR)/rewrite/files.f
+	grep -qx '$(FORMAL_DIR)/rewrite/bsc_window.sv' $(FORMAL_DIR)/rewrite/files.f
+	for run in $(REWRITE_RUNS); do test=$${run%:*}; seed=$${run#*:}; \
+		$(call simulate,$$test,$$seed,$(FORMAL_DIR)/rewrite/files.f) > $(FORMAL_DIR)/rewrite/$${test}_$$seed.log 2>&1 \
+		|| { tail -n 5 $(FORMAL_DIR)/rewrite/$${test}_$$seed.log; exit 1; }; \
+		grep -q '^BENCH PASS' $(FORMAL_DIR)/rewrite/$${test}_$$seed.log || exit 1; \
+		echo "$$test seed $$seed: $$(grep -h '^BENCH PASS' $(FORMAL_DIR)/rewrite/$${test}_$$seed.log)"; done
 
 # SIMULATION
 RUN ?= workload
