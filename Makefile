@@ -141,7 +141,7 @@ ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 signoff: finish views
-	$(MAKE) own-checks check-views
+	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
 
 # CLOSURE REPORTS
@@ -177,10 +177,33 @@ $(BUILD)/drc/full.lyrdb: $(PNR_DIR)/6_final.gds
 # HAND-OFF VIEWS CHECK
 # The views are checked as make views left them, against the routed DEF, so that a damaged view is
 # found rather than written again. Run make views first.
-.PHONY: check-views
+.PHONY: check-views check-sdc check-abstract
 
 check-views:
 	python3 checks/check_views.py --views $(PNR_DIR)/views --def $(PNR_DIR)/6_final.def --out $(BUILD)/checks/views
+
+# The hand-off abstract in a chip-level trial of the open router: every signal pin joined to a top
+# pin and routed (checks/abstract_route.tcl). ORIGIN_SHIFT="X Y" moves the block off its grid.
+check-abstract:
+	mkdir -p $(BUILD)/checks/abstract
+	ABSTRACT=$(PNR_DIR)/views/bsc.lef OUT=$(BUILD)/checks/abstract ORIGIN_SHIFT="$(ORIGIN_SHIFT)" \
+		openroad -exit -no_init -no_splash -threads $(THREADS) checks/abstract_route.tcl \
+		> $(BUILD)/checks/abstract/route.log 2>&1 || { grep -E '^(MISS|error)' $(BUILD)/checks/abstract/route.log; exit 1; }
+	grep -E '^(block origin|FIGURE)' $(BUILD)/checks/abstract/route.log
+
+# The hand-off SDC of each mode read back on the hand-off netlist and slow parasitics, against the
+# project's SDC of that mode on the same netlist. SDC_HANDOFF_DIR can point at a damaged copy.
+SDC_HANDOFF_DIR ?= $(PNR_DIR)/views
+check-sdc:
+	mkdir -p $(BUILD)/checks/sdc
+	for mode in func shift; do for which in project handoff; do \
+		if [ $$which = project ]; then sdc=constraints/bsc_$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
+		NETLIST=$(PNR_DIR)/views/bsc.v SPEF=$(PNR_DIR)/views/bsc_slow.spef SDC=$$sdc CORNER=slow \
+		openroad -exit -no_init -no_splash -threads $(THREADS) checks/sdc_readback.tcl \
+		> $(BUILD)/checks/sdc/$${mode}_$$which.log 2>&1 || { tail -n 3 $(BUILD)/checks/sdc/$${mode}_$$which.log; exit 1; }; \
+	done; done
+	status=0; for mode in func shift; do python3 checks/sdc_compare.py $$mode \
+		$(BUILD)/checks/sdc/$${mode}_project.log $(BUILD)/checks/sdc/$${mode}_handoff.log || status=1; done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.

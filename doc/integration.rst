@@ -187,6 +187,13 @@ has a 2 um halo inside the block. No keep-out is needed outside the outline,
 because every pin lies on the outline and the block's own placement stays
 inside its core.
 
+The block's pins lie on its own routing tracks, so the chip must place the
+block where every layer's tracks repeat: an origin at a multiple of 2.88 um
+in x and 8.64 um in y from the chip's track origin, unmirrored, with the
+platform's track offsets. Placed so, the open router reached all 319 signal
+pins from a chip-level trial with no violation; 16 nm off that grid it found
+no access to ``scan_en`` on M7 (``runs/43-handoff-sdc-readback.rst``).
+
 Scan test
 ---------
 
@@ -315,7 +322,9 @@ Hand-off views
      - One file per corner.
    * - Constraints
      - ``bsc_func.sdc``, ``bsc_shift.sdc``
-     - The constraints of each mode as read on the routed layout.
+     - The constraints of each mode as read on the routed layout, with the
+       port delays counted from a named reference register that is clocked
+       in that mode.
    * - Power
      - ``power_workload.rpt``, ``power_partial.rpt``, ``power_idle.rpt``
      - The reports behind the power table above.
@@ -333,7 +342,17 @@ the assertion of the resets to the block's flat slack (471 ps at SS for
 At every other port the models agree with flat timing within 5 ps at SS and
 FF, or the difference is listed there with its reason.
 
-No router has yet read the abstract. Its obstructions cover M1 to M7 over the
-whole outline, pins included, as the abstract writer draws them.
+The abstract's obstructions cover M1 to M7 over the whole outline, pins
+included, as the abstract writer draws them. The open router routed all 319
+signal pins from outside the outline in a chip-level trial
+(``make check-abstract``, run 43); the supplies and a mirrored placement
+were not tried.
+
+The constraints of each mode are written in the open timer that sign-off
+uses, and ``make check-sdc`` reads them back on the hand-off netlist against
+the project's constraints (run 43). A first version, written in the router's
+own session, named in the ``shift`` mode reference registers behind clock
+gates, which the open timer leaves unclocked under the mode's test enable,
+so 131 port endpoints went untimed; the views of run 43 replace it.
 
 The state of sign-off and the measured results are given in the README.

@@ -65,8 +65,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
 VIEWS_DIR = $(PNR_DIR)/views
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
-VIEW_INPUTS = $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/views.sdc \
-	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl $(FLOW_SHARED)
+VIEW_INPUTS = $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.def $(PNR_DIR)/views.sdc \
+	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl flow/views_sdc.tcl $(FLOW_SHARED)
 
 $(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
 	mkdir -p $(PNR_DIR)
@@ -75,7 +75,8 @@ $(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
 $(PNR_DIR)/views.sha256: $(VIEW_INPUTS) FORCE
 	$(call input_digest,$@,$(VIEW_INPUTS),$(PNR_VERSION))
 
-# The mode sessions read the slow corner's parasitics, so they follow the corner sessions.
+# The mode sessions read the slow corner's parasitics, so they follow the corner sessions. They run in
+# the open timer on the routed DEF (flow/views_sdc.tcl says why).
 write_views = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 	&& for corner in $(VIEW_CORNERS); do \
 		export VIEW_CORNER=$$corner VIEW_SDC=$(PNR_DIR)/views.sdc VIEWS_DIR=$(VIEWS_DIR); \
@@ -83,9 +84,9 @@ write_views = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$corner.log; \
 	done \
 	&& for mode in $(VIEW_MODES); do \
-		export VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR); \
-		$(call run_stage,views) || exit 1; \
-		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$mode.log; \
+		VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) DEF=$(PNR_DIR)/6_final.def \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $(PNR_DIR)/views_$$mode.log 2>&1 \
+		|| { tail -n 5 $(PNR_DIR)/views_$$mode.log; exit 1; }; \
 	done \
 	&& cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/bsc.gds
 

@@ -11,18 +11,6 @@ read_libraries $corner
 read_db $results_dir/6_finish.odb
 set ::clock_tree_built 1
 
-# CONSTRAINTS OF A MODE
-# A session that only resolves a mode's constraints for the chip reads the parasitics first, so the
-# reference register of the port delays is chosen on extracted wires.
-if {[info exists ::env(VIEW_MODE)]} {
-    set mode $::env(VIEW_MODE)
-    read_spef $views_dir/bsc_$corner.spef
-    read_constraints constraints/bsc_$mode.sdc
-    set_propagated_clock [all_clocks]
-    write_sdc -digits 4 $views_dir/bsc_$mode.sdc
-    exit
-}
-
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
