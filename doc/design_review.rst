@@ -257,11 +257,11 @@ the RTL, the outline or the pins.
      - A mutant that sets lane 3's drained flags on a stream clear was taken
        as redundant by reading the RTL alone.
      - low
-     - Proofs with the equivalence checker and with open tools both ended
-       undecided, so it stays a survivor. The record gives the invariant
-       that the reading relies on, and ``make prove-mutant28`` fails until
-       a proof completes.
-     - Not covered (run 35)
+     - Open tools prove it equal to the original at the ports of
+       ``bsc_window``, on copies whose clock gates are rewritten as enables
+       (a rewrite that seven bench runs hold to the RTL). The equivalence
+       checker still gives no answer on it.
+     - ``make prove-mutant28``, ``make bench-gate-rewrite`` (run 41)
    * - C5
      - A weight SRAM enable stuck at 1 changes only power, and the bench may
        not watch inside the design.
@@ -292,3 +292,27 @@ the RTL, the outline or the pins.
      - ``make views`` writes the full set, and ``make check-views`` holds
        the abstract, models, netlist, GDS and power reports to the layout.
      - ``make check-views``, fault ``view_pin_shifted`` (run 38)
+   * - C9
+     - The project's own shift-mode timing report reached only the
+       registers behind no clock gate.
+     - low
+     - The report leaves ``scan_en`` free and holds the scan flops' SE pins,
+       so the clock gates pass their edge and every register is listed.
+     - ``make timing-classes`` (run 42)
+   * - C10
+     - The hand-off ``shift`` constraints named reference registers behind
+       clock gates, which the open timer leaves unclocked under the mode's
+       test enable, so 131 port endpoints were untimed for a chip reading
+       them. Nothing had read the hand-off constraints back.
+     - medium
+     - The mode constraints are written in the open timer, which checks
+       that each reference register is clocked, and ``make check-sdc`` holds
+       them to the project's constraints.
+     - ``make check-sdc``, fault ``handoff_sdc_port_untimed`` (run 43)
+   * - C11
+     - No router had read the abstract.
+     - medium
+     - A chip-level trial routes all 319 signal pins with no violation, and
+       the integration notes give the placement grid (2.88 by 8.64 um) that
+       keeps the pins on the chip's tracks.
+     - ``make check-abstract``, fault ``abstract_off_grid`` (run 43)
