@@ -17,7 +17,7 @@ PNR_DIR = $(BUILD)/pnr
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth eq-synth eq-place sim lint cases model-test check-model check-floorplan check-cells check-ir-sources own-checks early signoff-fast ci-signoff signoff ci timing-classes drc-windows drc-full FORCE
+.PHONY: all synth eq-synth eq-place sim lint cases model-test check-model check-floorplan check-cells check-ir-sources own-checks early signoff-fast ci-signoff signoff ci timing-classes drc-windows drc-windows-cache drc-rest FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -147,7 +147,9 @@ signoff: finish views
 # CLOSURE REPORTS
 # The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout.
 CLOSURE_DIR = $(BUILD)/closure
-DRC_RUNS ?= $(sort $(wildcard $(BUILD)/drc/default $(BUILD)/drc/seed*[0-9]))
+# Runs that have ended (report.json is written last); a run still going is left out.
+DRC_RUNS ?= $(sort $(patsubst %/report.json,%,$(wildcard $(BUILD)/drc/default/report.json $(BUILD)/drc/seed*[0-9]/report.json)))
+DRC_JOBS ?= 2
 
 timing-classes: $(PNR_DIR)/6_final.def
 	mkdir -p $(CLOSURE_DIR)
@@ -163,16 +165,18 @@ timing-classes: $(PNR_DIR)/6_final.def
 drc-windows:
 	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json
 
-# The flow's KLayout deck over the whole die, for the windows that the sign-off draw leaves out.
-# Its rules are then held to those that the sign-off runs found in the windows they checked.
-drc-full: $(BUILD)/drc/full.lyrdb
-	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json \
-		--full $(BUILD)/drc/full.lyrdb
+# The flow's KLayout deck, unchanged, on a flat cut of each window that no sign-off draw reached.
+# An own check standing in for sign-off there; the rules of its markers are held to those that the
+# sign-off runs passed as stock. DRC_PLANT=--plant adds an M2 width fault to every cut.
+drc-rest: drc-windows-cache
+	python3 checks/drc_rest.py $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(DRC_RUNS) --cache $(BUILD)/drc/windows.json \
+		--out $(BUILD)/drc/rest$(if $(DRC_PLANT),-plant) --jobs $(DRC_JOBS) $(DRC_PLANT)
 
-$(BUILD)/drc/full.lyrdb: $(PNR_DIR)/6_final.gds
-	mkdir -p $(dir $@)
-	klayout -b -rd in_gds=$< -rd report_file=$@ -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-		> $(BUILD)/drc/full.log 2>&1 || { tail -n 20 $(BUILD)/drc/full.log; exit 1; }
+# The window map of every run, without the verdict on coverage that make drc-windows gives.
+drc-windows-cache:
+	python3 checks/drc_windows.py $(PNR_DIR)/6_final.def $(DRC_RUNS) --cache $(BUILD)/drc/windows.json \
+		|| [ $$? -eq 2 ]
 
 # HAND-OFF VIEWS CHECK
 # The views are checked as make views left them, against the routed DEF, so that a damaged view is

@@ -64,7 +64,6 @@ def main():
     parser.add_argument("def_path", help="routed DEF, for the die size")
     parser.add_argument("runs", nargs="+", help="output folders of 'signoff run --only drc'")
     parser.add_argument("--cache", help="JSON file that keeps the windows of runs already read")
-    parser.add_argument("--full", help="KLayout report of the flow's deck over the whole die")
     args = parser.parse_args()
 
     width, height = die_size(args.def_path)
@@ -78,7 +77,12 @@ def main():
     checked = set()
     failed = False
     print(f"{'run':<24} {'verdict':<8} {'markers':>7} {'windows':>7} {'added':>5} {'total':>5}")
-    for run in args.runs:
+    def order(run):
+        # The default draw first, then the seeds in their numeric order.
+        match = re.search(r"seed(\d+)$", run.rstrip("/"))
+        return (1, int(match.group(1))) if match else (0, 0)
+
+    for run in sorted(args.runs, key=order):
         with open(os.path.join(run, "report.json")) as handle:
             report = json.load(handle)
         drc = report["checks"].get("drc")
@@ -102,8 +106,6 @@ def main():
     if args.cache:
         with open(args.cache, "w") as handle:
             json.dump(cache, handle)
-    if args.full:
-        failed |= full_die(args.full, args.runs)
     missing = sorted(set((x, y) for x in range(columns) for y in range(lines)) - checked)
     print(f"FIGURE drc_windows_checked {len(checked)}")
     print(f"FIGURE drc_windows_total {columns * lines}")
