@@ -24,7 +24,12 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+# The cut reaches MARGIN_UM beyond the window. The deck's widest rule, ACTIVE.LUP.1, looks 30 um
+# for a well or substrate tap, so a cut that narrow can leave devices with no tap near them. A window
+# with a marker in such a rule is cut again with WIDE_MARGIN_UM, and that run stands for the window.
 MARGIN_UM = 2.0
+WIDE_MARGIN_UM = 31.0
+WIDE_RULES = {"ACTIVE.LUP.1"}
 
 
 def die_size(def_path):
@@ -181,14 +186,30 @@ def main():
         shapes = cut_window(layout, cut, name + ".gds", args.plant)
         jobs[(column, line)] = (core, name, shapes)
 
+    def run_all(work):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = {pool.submit(run_deck, args.deck, name + ".gds", name + ".lyrdb", name + ".log",
+                                   args.seconds): window for window, (_, name, _) in work.items()}
+            return {futures[future]: future.result()
+                    for future in concurrent.futures.as_completed(futures)}
+
+    results = run_all(jobs)
+    wide = {}
+    for window, (core, name, _) in jobs.items():
+        if results[window][0] is None and any(
+                rule in WIDE_RULES and touches(box, core) for rule, box in markers(name + ".lyrdb")):
+            cut = (core[0] - WIDE_MARGIN_UM, core[1] - WIDE_MARGIN_UM,
+                   core[2] + WIDE_MARGIN_UM, core[3] + WIDE_MARGIN_UM)
+            wide_name = name + "_wide"
+            wide[window] = (core, wide_name, cut_window(layout, cut, wide_name + ".gds", args.plant))
+    if wide:
+        print(f"cut again with a {WIDE_MARGIN_UM:g} um margin for {' '.join(sorted(WIDE_RULES))}: "
+              + " ".join(f"{x},{y}" for x, y in sorted(wide)))
+        results.update(run_all(wide))
+        jobs.update(wide)
+
     failed = False
     counted = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_deck, args.deck, name + ".gds", name + ".lyrdb", name + ".log",
-                               args.seconds): window for window, (_, name, _) in jobs.items()}
-        results = {futures[future]: future.result()
-                   for future in concurrent.futures.as_completed(futures)}
-
     print(f"{'window':<8} {'shapes':>7} {'seconds':>7} {'markers':>7} {'in window':>9} {'non-stock':>9}")
     for window in sorted(jobs):
         core, name, shapes = jobs[window]
