@@ -273,10 +273,11 @@ the RTL, the outline or the pins.
      - The sign-off DRC ran on 63 of the die's 315 windows, drawn toward the
        busiest ones.
      - medium
-     - Twenty-five further sign-off draws reached 232 of the windows, all
-       clean. ``make drc-full`` runs the flow's deck over the whole die for
-       the other 83, but did not finish here.
-     - Run 36 (83 windows still unchecked)
+     - Seventy-six further sign-off draws reached 274 of the windows, all
+       clean. The other 41 are checked with the flow's deck on cuts of the
+       layout, with no marker outside the stock rules.
+     - Runs 36 and 44 (``make drc-rest``; sign-off's own DRC has not run on
+       those 41)
    * - C7
      - The own checks had each been seen failing only by hand, so a later
        change could leave a check that passes everything.

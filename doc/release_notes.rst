@@ -96,3 +96,27 @@ Open items
   written but not read back.
 - Our own path-class timing in ``shift`` reaches only the flops outside the
   clock gates. Sign-off's own figures cover the whole mode (run 39).
+
+After release 1.0
+-----------------
+
+The layout and the RTL are those of release 1.0. These later changes touch
+the hand-off, the tests and the records; a whole sign-off at commit 43433ee
+gave SIGNOFF PASS with every recorded figure equal (run 45).
+
+- ``bsc_shift.sdc`` of release 1.0 is superseded. It named reference
+  registers behind clock gates, which the open timer leaves unclocked in the
+  ``shift`` mode, so 131 port endpoints were untimed for a chip reading it.
+  The constraints of both modes are now written in the open timer and read
+  back by ``make check-sdc`` (run 43).
+- The abstract was routed in a chip-level trial: all 319 signal pins, no
+  violation, with the block's origin on a 2.88 by 8.64 um grid
+  (``make check-abstract``, run 43; ``doc/integration.rst``).
+- Mutant 28 is proved equal at the ports (run 41).
+- The DRC windows that no sign-off draw reached (41 of 315, after 77 draws)
+  were checked with the flow's deck on cuts; no marker outside the stock
+  rules (run 44).
+
+Still open: sign-off's own DRC on those 41 windows, mutant 11 caught only by
+the four-state run, the 8 overrun-add compare points, the recovery arcs of
+the resets in the timing models, and the SRAM estimates.

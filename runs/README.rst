@@ -171,3 +171,43 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 55.5% utilization
+   * - ``41-mutant-28-proof``
+     - mutant 28 proved equal at the ports by open tools
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``42-shift-timing-classes``
+     - own shift-mode timing report over every register, run 39 layout
+     - +22.0 (own)
+     - 0
+     - +7.7 (own, FF)
+     - -
+     - -
+     - -
+   * - ``43-handoff-sdc-readback``
+     - hand-off SDC read back, shift SDC fixed; abstract routed in a trial
+     - -
+     - -
+     - -
+     - 0 (trial)
+     - 0 (trial)
+     - -
+   * - ``44-drc-windows-rest``
+     - 51 further sign-off DRC draws and the flow's deck on the last 41 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 non-stock
+     - -
+   * - ``45-signoff-report-excerpt``
+     - whole sign-off with --record after runs 41 to 44, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.5% utilization
