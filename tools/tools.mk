@@ -1,8 +1,8 @@
 # SYNTHESIS
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# $(call synthesize,FOLDER,LANES): netlist, reference, stages and reports into FOLDER
-synthesize = gatesyn tools/synth.tcl lanes=$(2) threads=$(THREADS) out=$(1) 2>&1 | tee $(1)/synth.log
+# $(call synthesize,FOLDER,LANES[,FILE_LIST]): netlist, reference, stages and reports into FOLDER
+synthesize = gatesyn tools/synth.tcl lanes=$(2) threads=$(THREADS) out=$(1) $(if $(3),files=$(3)) 2>&1 | tee $(1)/synth.log
 
 SYNTH_SCRIPTS = tools/synth.tcl
 
