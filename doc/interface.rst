@@ -356,6 +356,11 @@ of a pending register return the pending copy.
      - ``LANE_BEAM[l]``
      - RW, pending
      - [14:0] beam ID carried in the egress tag
+   * - 0x0038 + l
+     - ``CNT_SAT[l]``
+     - RO, clear on write
+     - [15:0] drained subcarrier samples of lane l whose I or Q the drain
+       saturated, saturating. New in release 1.1
    * - 0x1000 + 256 l + 16 s + b
      - ``WEIGHT[l][s][b]``
      - RW, loading page
@@ -366,3 +371,8 @@ The map entry index is the stream number. After a core reset every register
 and every pending and active setting is 0, page 0 is active and page 1 is the
 loading page. Weight words are not cleared by reset. A lane whose index is
 ``LANES`` or more reads 0 and ignores writes.
+
+``CNT_SAT`` was added in release 1.1, and release 1.0 reads 0 at these
+addresses. A counter clears on any write to its address, and a clear in the
+same cycle as a saturation wins, so that event is not counted. The counters
+are in the core domain and are cleared by a core reset.
