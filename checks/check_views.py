@@ -17,19 +17,16 @@ POWER_RUNS = ("workload", "partial", "idle")
 TOP = "bsc_top"
 INSTANCE = "u_bsc"
 
-# Port checks whose model slack may differ from the flat slack by more than the tolerance, with the
+# Port checks whose model slack may fall short of the flat slack by more than the tolerance, with the
 # reason. A listed check that agrees within the tolerance at every corner is a miss too, so the list
-# cannot go stale.
-RESET_REASON = ("the block bounds the reset with set_max_delay -ignore_clock_latency, while the model's "
-                "recovery arc has the synchronizer's clock arrival folded in, so the model gains that arrival")
+# cannot go stale. Only the model's pessimism can be listed: a model that gives more slack than flat
+# timing by more than the tolerance is a miss, listed or not.
 KNOWN_DIFFERENCES = {
-    ("rst_n", "setup"): RESET_REASON,
-    ("cfg_rst_n", "setup"): RESET_REASON,
-    ("reg_wdata[0]", "setup"): "the port net carries 14.8 fF of wire, which the model lumps into the pin "
-                               "capacitance, where flat timing sees its resistance",
-    ("reg_wdata[0]", "hold"): "as for its setup check",
+    ("reg_wdata[0]", "setup"): "the model counts the delay of the port net's 14.8 fF of wire from an ideal edge "
+                               "on the pin, on top of the driver's delay into that wire as pin capacitance, "
+                               "where flat timing counts the wire once in the driver's delay",
     ("egr_ready", "hold"): "the model's hold table gives a longer hold at the chip's slews than the flat path "
-                           "to the egress flops (pessimistic, cause not traced further)",
+                           "to the egress flops (cause not traced further)",
 }
 
 
@@ -357,6 +354,7 @@ def timing_sessions(args, ports, misses):
         model_result, _ = read_slack_table(model_tables[corner])
         worst = (0.0, None)
         worst_unlisted = (0.0, None)
+        most_optimistic = (0.0, None)
         for port, (direction, flat_setup, flat_hold) in sorted(flat_results[corner].items()):
             if direction not in ("input", "output") or port in args.clock_ports:
                 continue
@@ -378,18 +376,27 @@ def timing_sessions(args, ports, misses):
                     worst = (difference, f"{port} {check}")
                 if (port, check) not in KNOWN_DIFFERENCES and abs(difference) > abs(worst_unlisted[0]):
                     worst_unlisted = (difference, f"{port} {check}")
+                if difference > most_optimistic[0]:
+                    most_optimistic = (difference, f"{port} {check}")
                 if abs(difference) <= args.tolerance:
                     continue
                 reason = KNOWN_DIFFERENCES.get((port, check))
                 if reason:
                     listed_apart.add((port, check))
+                if difference > args.tolerance:
+                    misses.append(f"timing {corner}: {port} {check} slack {model_slack:.1f} ps on the model, "
+                                  f"{flat_slack:.1f} ps flat, the model is {difference:.1f} ps optimistic"
+                                  + (" (listed, but only a pessimistic difference can be)" if reason else ""))
+                elif reason:
                     print(f"listed {corner}: {port} {check} {difference:+.1f} ps apart, {reason}")
                 else:
                     misses.append(f"timing {corner}: {port} {check} slack {model_slack:.1f} ps on the model, "
                                   f"{flat_slack:.1f} ps flat, {difference:+.1f} ps apart")
         print(f"FIGURE slack_difference_{corner}_max_ps {abs(worst[0]):.1f}")
         print(f"FIGURE slack_difference_{corner}_unlisted_max_ps {abs(worst_unlisted[0]):.1f}")
-        for label, (difference, where) in (("largest", worst), ("largest unlisted", worst_unlisted)):
+        print(f"FIGURE slack_optimism_{corner}_max_ps {most_optimistic[0]:.1f}")
+        for label, (difference, where) in (("largest", worst), ("largest unlisted", worst_unlisted),
+                                           ("most optimistic", most_optimistic)):
             if where:
                 print(f"{label} {corner} difference: {where} {difference:+.1f} ps")
     for port, check in sorted(set(KNOWN_DIFFERENCES) - listed_apart):

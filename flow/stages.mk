@@ -66,7 +66,8 @@ VIEWS_DIR = $(PNR_DIR)/views
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
 VIEW_INPUTS = $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.def $(PNR_DIR)/views.sdc \
-	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl flow/views_sdc.tcl $(FLOW_SHARED)
+	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl \
+	$(FLOW_SHARED)
 
 $(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
 	mkdir -p $(PNR_DIR)
