@@ -217,3 +217,6 @@ FORCE:
 
 # PHYSICAL STAGES
 -include flow/stages.mk
+
+# RELEASE 1.1
+include eco/eco.mk
