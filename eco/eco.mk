@@ -107,3 +107,6 @@ check-eco-frozen: eco-frozen-table
 	diff $(ECO_DIR)/checks/frozen.used $(ECO_DIR)/checks/frozen.toml \
 		|| { echo "signoff/bsc_eco.toml: the frozen exceptions differ from the ECO layout's record"; exit 1; }
 	@echo "FROZEN EXCEPTIONS MATCH"
+
+# OWN CHECKS
+include eco/checks.mk
