@@ -5,7 +5,7 @@ verif_default_goal := $(.DEFAULT_GOAL)
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
-VERIF_DIR = $(BUILD)/verif
+VERIF_DIR ?= $(BUILD)/verif
 VERIF_THREADS = 4
 
 # The routed netlist when it is newer than the placed one, else the placed one. A routed netlist of an
@@ -20,6 +20,8 @@ KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(VERIF_DIR)/asap7_cells.v
 MACRO_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
 RTL_LIST ?= rtl/files.f
+BENCH_LIST ?= tb/bench.f
+SYNTH_NETLIST ?= $(SYNTH_DIR)/bsc.v
 RTL_MODELS = $(wildcard sim/*.sv)
 
 .PHONY: scan-shift fourstate fourstate-rtl fourstate-synth fourstate-layout
@@ -53,7 +55,7 @@ scan-shift: $(CELL_MODELS)
 # FOUR-STATE
 # The idle run of the bench under a wrapper that checks the control outputs at every edge of either
 # clock after both resets, and that the run starts from X.
-FOURSTATE_RUN = -f tb/bench.f tests/fourstate/bsc_fourstate_tb.sv --top bsc_fourstate_tb +test=idle +seed=1
+FOURSTATE_RUN = -f $(BENCH_LIST) tests/fourstate/bsc_fourstate_tb.sv --top bsc_fourstate_tb +test=idle +seed=1
 fourstate_passed = grep -q '^BENCH PASS' $(1) && grep -q '^FOURSTATE PASS' $(1)
 
 fourstate: fourstate-rtl fourstate-synth fourstate-layout
@@ -65,7 +67,7 @@ fourstate-rtl:
 	$(call fourstate_passed,$(VERIF_DIR)/fourstate/rtl.log)
 
 fourstate-synth: $(CELL_MODELS)
-	$(call snapshot,$(SYNTH_DIR)/bsc.v,$(VERIF_DIR)/fourstate/synth.v)
+	$(call snapshot,$(SYNTH_NETLIST),$(VERIF_DIR)/fourstate/synth.v)
 	$(call gate_sim,$(VERIF_DIR)/fourstate/synth.v) $(FOURSTATE_RUN) 2>&1 | tee $(VERIF_DIR)/fourstate/synth.log
 	$(call fourstate_passed,$(VERIF_DIR)/fourstate/synth.log)
 
@@ -107,7 +109,7 @@ $(POWER_DIR)/netlist.v: FORCE
 $(POWER_DIR)/layout.sha256: $(POWER_DIR)/netlist.v ;
 
 $(POWER_DIR)/%.bench.log: $(POWER_DIR)/netlist.v $(CELL_MODELS)
-	$(call gate_sim,$<) -f tb/bench.f --top bsc_tb +test=$* +seed=1 > $@.partial 2>&1 \
+	$(call gate_sim,$<) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 > $@.partial 2>&1 \
 		|| { tail -n 20 $@.partial; exit 1; }
 	grep -q '^BENCH PASS' $@.partial
 	mv $@.partial $@
@@ -120,7 +122,7 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log
 
 $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window $(POWER_DIR)/netlist.v $(CELL_MODELS)
 	read start end < $<; \
-	$(call gate_sim,$(POWER_DIR)/netlist.v) -f tb/bench.f --top bsc_tb +test=$* +seed=1 \
+	$(call gate_sim,$(POWER_DIR)/netlist.v) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 \
 		--activity $@.partial --activity-scope bsc_tb.dut --activity-from $$start -timeout $$end \
 		--status $(POWER_DIR)/$*.status --status-ended > $(POWER_DIR)/$*.activity.log 2>&1 || true; \
 	if grep -q 'BENCH FAIL\|ERROR' $(POWER_DIR)/$*.activity.log || ! grep -qx "timeout $$end" $(POWER_DIR)/$*.status; then \
