@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -12,6 +13,7 @@ CELL = re.compile(r".+_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"(BUF|INV|HB|CKINVDC)")
 FLOP = re.compile(r"(DFF|SDF)")
+TIE = re.compile(r"TIE(LO|HI)")
 
 
 class NetlistError(Exception):
@@ -154,6 +156,8 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--exempt", action="append", default=[], metavar="PATTERN",
+                        help="instances on no clock, held out of the clock-gate share")
     args = parser.parse_args()
     try:
         instances, aliases = read_netlist(args.netlist)
@@ -189,8 +193,24 @@ def main():
     slvt = sum(1 for master, _, _ in cells if master.endswith("_SL"))
     slvt_pct = 100.0 * slvt / len(cells)
 
+    # EXEMPT INSTANCES
+    # An exempt flop is held out of the clock-gate share only while its clock pin is tied.
+    misses = []
+    exempt = set()
+    for pattern in args.exempt:
+        found = {name for _, name, _ in cells if fnmatch.fnmatchcase(name, pattern)}
+        if not found:
+            misses.append(f"exemption {pattern} matches no instance")
+        exempt |= found
+    exempt_flops = [i for i in cells if FLOP.match(i[0]) and i[1] in exempt]
+    for master, name, pins in exempt_flops:
+        clock = pins.get("CLK", [None])[0]
+        source = driver.get(root(clock)) if clock else None
+        if clock != "const" and not (source and TIE.match(source[0])):
+            misses.append(f"exempt flop {name} has a clock pin that is not tied")
+
     # The clock of a gated flop reaches an ICG's GCLK through buffers and inverters alone.
-    flops = [i for i in cells if FLOP.match(i[0])]
+    flops = [i for i in cells if FLOP.match(i[0]) and i[1] not in exempt]
     gated = 0
     for master, name, pins in flops:
         if "CLK" not in pins or len(pins["CLK"]) != 1:
@@ -215,7 +235,12 @@ def main():
     print(f"FIGURE flops {len(flops)}")
     print(f"FIGURE gated_flops {gated}")
     print(f"FIGURE gated_flops_pct {gated_pct:.1f}")
-    failed = False
+    if args.exempt:
+        print(f"FIGURE exempt_instances {len(exempt)}")
+        print(f"FIGURE exempt_flops {len(exempt_flops)}")
+    for text in misses:
+        print(f"MISS {text}")
+    failed = bool(misses)
     if slvt_pct > SLVT_MAX_PCT:
         print(f"MISS SLVT cells are {slvt_pct:.1f}% of {len(cells)}, above {SLVT_MAX_PCT:.0f}%")
         failed = True

@@ -286,12 +286,32 @@ def read_chains(path):
     return {chain: [flop for _, flop in sorted(flops, key=lambda entry: entry[0])] for chain, flops in entries.items()}
 
 
+def exempt_instances(design, patterns):
+    names = set()
+    for pattern in patterns:
+        found = {name for name in design.components if fnmatch.fnmatchcase(name, pattern)}
+        if not found:
+            miss(f"exemption {pattern} matches no instance")
+        names |= found
+    if patterns:
+        figure("exempt_instances", len(names))
+        figure("exempt_flops", sum(1 for name in names if is_flop(design.components[name].master)))
+    return names
+
+
 def check_chains(design, masters, path, args):
+    exempt = exempt_instances(design, args.exempt)
     if not os.path.exists(path):
         miss(f"scan chain list {path} is missing")
         return
     chains = read_chains(path)
     netlist = Netlist(design, masters)
+
+    # An exempt instance is held out of the rules below only while it is on no chain and no clock.
+    for name in sorted(exempt):
+        domain = netlist.clock_domain(name) if is_flop(design.components[name].master) else None
+        if domain:
+            miss(f"exempt flop {name} is clocked from {domain}", "exempt")
     figure("scan_chains", len(chains))
     if sorted(chains) != list(range(CHAINS)):
         miss(f"chains are numbered {sorted(chains)}, expected 0 to {CHAINS - 1}")
@@ -305,11 +325,14 @@ def check_chains(design, masters, path, args):
                 continue
             if flop in seen:
                 miss(f"{flop} is on chains {seen[flop]} and {chain}", "twice")
+            if flop in exempt:
+                miss(f"chain {chain}: {flop} is exempt, so it must be on no chain", "exempt")
             seen[flop] = chain
             domain = netlist.clock_domain(flop)
             if domain != wanted:
                 miss(f"chain {chain}: {flop} is clocked from {domain or 'an untraced source'}, not {wanted}", "domain")
-    scan_flops = [name for name, component in design.components.items() if component.master.startswith("SDF")]
+    scan_flops = [name for name, component in design.components.items()
+                  if component.master.startswith("SDF") and name not in exempt]
     figure("scan_flops", len(scan_flops))
     figure("chained_flops", len(seen))
     for name in sorted(set(scan_flops) - set(seen)):
@@ -353,6 +376,8 @@ def main():
     parser.add_argument("--core-clock", default="clk")
     parser.add_argument("--cfg-clock", default="cfg_clk")
     parser.add_argument("--async-ports", nargs="*", default=["rst_n", "cfg_rst_n"])
+    parser.add_argument("--exempt", action="append", default=[], metavar="PATTERN",
+                        help="instances on no chain and no clock, held out of the chain rules")
     args = parser.parse_args()
 
     masters, sites = deflib.read_lefs(args.lef_dir)

@@ -3,8 +3,9 @@ import os
 import re
 import sys
 
-NETLIST = "build/pnr/6_finish.v"
-CHAINS = "build/pnr/scan_chains.txt"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/pnr"
+NETLIST = os.path.join(LAYOUT, "6_finish.v")
+CHAINS = os.path.join(LAYOUT, "scan_chains.txt")
 CHAIN, POSITION = 7, 300
 
 

@@ -24,8 +24,23 @@ def ports():
     return {"west": west, "east": east, "north": north, "south": south}
 
 
-def cells(chain_end_fault=False):
-    """Return (name, master, {pin: net}) for a small design with two clock domains and 16 chains."""
+def spares(faults=()):
+    """Two spare clusters: a tie cell holding every input low, an inverter and a plain flop."""
+    result = []
+    for cluster in ("0_0", "1_0"):
+        low = f"spare_{cluster}_low"
+        clock = "clk" if "spare_clocked" in faults and cluster == "1_0" else low
+        result += [
+            (f"spare_{cluster}_tie", "TIELOx1" + R, {"L": low}),
+            (f"spare_{cluster}_inv", "INVx1" + R, {"A": low}),
+            (f"spare_{cluster}_flop", "DFFHQNx1" + R, {"CLK": clock, "D": low}),
+        ]
+    return result
+
+
+def cells(chain_end_fault=False, spare_faults=None):
+    """Return (name, master, {pin: net}) for a small design with two clock domains and 16 chains,
+    and spare cells unless spare_faults is None."""
     result = [
         ("u_icg0", "ICGx1" + R, {"CLK": "clk", "ENA": "ing_smp_valid", "SE": "scan_en", "GCLK": "gclk0"}),
         ("u_cbuf0", "BUFx4" + R, {"A": "gclk0", "Y": "gclk0_b"}),
@@ -74,6 +89,10 @@ def cells(chain_end_fault=False):
     for lane in range(4):
         for kind, master in (("psum", "fakeram_256x128"), ("weight", "fakeram7_256x32")):
             result.append((f"gen_lane_{lane}_u_{kind}_u_ram", master, {"clk": "clk", "ce_in": "ing_smp_valid", "we_in": "egr_ready"}))
+    if spare_faults is not None:
+        result += spares(spare_faults)
+        if "spare_chained" in spare_faults:
+            chains[3].insert(2, "spare_0_0_flop")
     return result, chains
 
 
@@ -90,7 +109,7 @@ def macro_places(core):
     return places
 
 
-def write_def(path, width, height, faults=()):
+def write_def(path, width, height, faults=(), spare_faults=None):
     core = (1.08, 1.08, 1.08 + width, 1.08 + height)
     die = (0.0, 0.0, core[2] + 1.08, core[3] + 1.08)
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN bsc ;",
@@ -103,7 +122,7 @@ def write_def(path, width, height, faults=()):
                      f"DO {sites} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
 
     # COMPONENTS
-    instances, _ = cells("chain_end" in faults)
+    instances, _ = cells("chain_end" in faults, spare_faults)
     places = macro_places(core)
     if "weight_raised" in faults:
         x, y, orient = places["gen_lane_2_u_weight_u_ram"]
@@ -175,8 +194,8 @@ def write_def(path, width, height, faults=()):
     write(path, lines)
 
 
-def write_chains(path, faults=()):
-    _, chains = cells("chain_end" in faults)
+def write_chains(path, faults=(), spare_faults=None):
+    _, chains = cells("chain_end" in faults, spare_faults)
     if "chain_domain" in faults:
         chains[0].remove("u_core_q0_0")
         chains[15].insert(0, "u_core_q0_0")
@@ -191,8 +210,8 @@ def write_settings(path, top_layer="M7"):
 
 # NETLISTS
 
-def write_netlist(path, slvt_flops=0, ungated_chains=0, hierarchy=False):
-    instances, _ = cells()
+def write_netlist(path, slvt_flops=0, ungated_chains=0, hierarchy=False, spare_faults=None):
+    instances, _ = cells(spare_faults=spare_faults)
     declared = []
     for names in ports().values():
         for name, direction in names:
@@ -281,6 +300,17 @@ def main():
     write_netlist(case("cells_good", "netlist.v"))
     write_netlist(case("cells_bad", "netlist.v"), slvt_flops=30, ungated_chains=2)
     write_netlist(case("cells_hierarchy", "netlist.v"), hierarchy=True)
+
+    # spare cells, held out of the chain rules and the clock-gate share by name
+    write_def(case("spares_good", "layout.def"), 141.048, 93.69, spare_faults=())
+    write_chains(case("spares_good", "scan_chains.txt"), spare_faults=())
+    write_settings(case("spares_good", "settings.tcl"))
+    write_netlist(case("spares_good", "netlist.v"), spare_faults=())
+    faults = ("spare_clocked", "spare_chained")
+    write_def(case("spares_bad", "layout.def"), 141.048, 93.69, spare_faults=faults)
+    write_chains(case("spares_bad", "scan_chains.txt"), faults=("chain_gap",), spare_faults=faults)
+    write_settings(case("spares_bad", "settings.tcl"))
+    write_netlist(case("spares_bad", "netlist.v"), spare_faults=faults)
 
     full = {"Sequential": 4.0, "Combinational": 5.0, "Clock": 1.0}
     partial = {"Sequential": 1.6, "Combinational": 1.8, "Clock": 0.6}

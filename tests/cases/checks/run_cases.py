@@ -31,6 +31,19 @@ RUNS = [
         "51 of 64 flops (79.7%) are behind clock gates, below 90%",
     ]),
     ("cells_hierarchy", "python3 checks/cell_shares.py {0}/netlist.v", 1, ["error: "]),
+    ("spares_good", FLOORPLAN + " --exempt spare_*", 0, []),
+    ("spares_good", "python3 checks/cell_shares.py {0}/netlist.v --exempt spare_*", 0, []),
+    ("spares_bad", FLOORPLAN + " --exempt spare_* --exempt spare_9*", 1, [
+        "exemption spare_9* matches no instance",
+        "exempt flop spare_1_0_flop is clocked from clk",
+        "chain 3: spare_0_0_flop is exempt, so it must be on no chain",
+        "chain 3: spare_0_0_flop is clocked from an untraced source, not clk",
+        "scan flop u_core_q5_1 is on no chain",
+    ]),
+    ("spares_bad", "python3 checks/cell_shares.py {0}/netlist.v --exempt spare_* --exempt spare_9*", 1, [
+        "exemption spare_9* matches no instance",
+        "exempt flop spare_1_0_flop has a clock pin that is not tied",
+    ]),
     ("power_good", POWER, 0, []),
     ("power_bad", POWER, 1, [
         "workload: gen_lane_1_u_psum_u_ram (fakeram_256x128) takes 4.300 mW, over its 4.0 mW",
