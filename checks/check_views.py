@@ -28,6 +28,8 @@ KNOWN_DIFFERENCES = {
     ("egr_ready", "hold"): "the model's hold table gives a longer hold at the chip's slews than the flat path "
                            "to the egress flops (cause not traced further)",
 }
+# The differences that apply to the layout under check (--known), all of them unless named.
+known = dict(KNOWN_DIFFERENCES)
 
 
 class ViewError(Exception):
@@ -374,13 +376,13 @@ def timing_sessions(args, ports, misses):
                 rows.append((corner, port, check, flat_slack, model_slack, difference))
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, f"{port} {check}")
-                if (port, check) not in KNOWN_DIFFERENCES and abs(difference) > abs(worst_unlisted[0]):
+                if (port, check) not in known and abs(difference) > abs(worst_unlisted[0]):
                     worst_unlisted = (difference, f"{port} {check}")
                 if difference > most_optimistic[0]:
                     most_optimistic = (difference, f"{port} {check}")
                 if abs(difference) <= args.tolerance:
                     continue
-                reason = KNOWN_DIFFERENCES.get((port, check))
+                reason = known.get((port, check))
                 if reason:
                     listed_apart.add((port, check))
                 if difference > args.tolerance:
@@ -399,7 +401,7 @@ def timing_sessions(args, ports, misses):
                                            ("most optimistic", most_optimistic)):
             if where:
                 print(f"{label} {corner} difference: {where} {difference:+.1f} ps")
-    for port, check in sorted(set(KNOWN_DIFFERENCES) - listed_apart):
+    for port, check in sorted(set(known) - listed_apart):
         misses.append(f"timing: {port} {check} is listed as a known difference but agrees within "
                       f"{args.tolerance:g} ps at every corner")
     return rows
@@ -416,7 +418,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="s for each timing session")
     parser.add_argument("--clock-ports", nargs="*", default=["clk", "cfg_clk"])
     parser.add_argument("--no-timing", action="store_true")
+    parser.add_argument("--known", action="append", metavar="PORT:CHECK",
+                        help="a listed difference that applies to this layout; all of them when none is given")
     args = parser.parse_args()
+    if args.known:
+        known.clear()
+        for entry in args.known:
+            port, _, check = entry.rpartition(":")
+            if (port, check) not in KNOWN_DIFFERENCES:
+                sys.exit(f"--known {entry}: no such listed difference")
+            known[(port, check)] = KNOWN_DIFFERENCES[(port, check)]
 
     misses = []
     try:

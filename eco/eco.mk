@@ -110,3 +110,30 @@ check-eco-frozen: eco-frozen-table
 
 # OWN CHECKS
 include eco/checks.mk
+
+# HAND-OFF VIEWS
+# Release 1.1 hands off the views of the ECO layout, with power reports from the patched bench's runs.
+# make views builds them beside the base's.
+ECO_VIEWS_DIR = $(ECO_PNR_DIR)/views
+ECO_POWER_ARGUMENTS = VERIF_DIR=$(ECO_VERIF_DIR) GATE_NETLIST=$(ECO_NETLIST) BENCH_LIST=$(ECO_SRC)/bench.f
+
+$(eval $(call view_rules,$(ECO_PNR_DIR),$(ECO_VERIF_DIR)/power,$(ECO_POWER_ARGUMENTS)))
+
+.PHONY: eco-views eco-check-views eco-check-sdc eco-check-abstract
+eco-views: $(ECO_PNR_DIR)/views.done $(ECO_PNR_DIR)/views.power
+views: eco-views
+
+# On the ECO layout the egress ready port's hold agrees within the tolerance, so only the write-data
+# difference applies.
+eco-check-views:
+	python3 checks/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_PNR_DIR)/6_final.def --out $(ECO_DIR)/checks/views \
+		--known 'reg_wdata[0]:setup'
+
+eco-check-sdc:
+	$(MAKE) --no-print-directory check-sdc PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-check-abstract:
+	$(MAKE) --no-print-directory check-abstract PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+
+# The power runs are taken again when the patched bench changes (eco/checks.mk).
+$(ECO_PNR_DIR)/views.power: eco-power-ratio

@@ -61,45 +61,55 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
 # HAND-OFF VIEWS
 # Timing views are written from the constraints without the driving cells, which would otherwise be
 # counted into every arc of the view. Each corner, and each mode's constraints, takes a session of
-# its own, and the power reports of the routed layout are copied in beside them.
+# its own, and the power reports of the routed layout are copied in beside them. The rules serve any
+# layout folder that holds a finished layout under the names below.
 VIEWS_DIR = $(PNR_DIR)/views
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
-VIEW_INPUTS = $(PNR_DIR)/6_finish.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.def $(PNR_DIR)/views.sdc \
+view_inputs = $(1)/6_finish.odb $(1)/6_final.gds $(1)/6_final.def $(1)/views.sdc \
 	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl \
 	$(FLOW_SHARED)
 
-$(PNR_DIR)/views.sdc: constraints/bsc_func.sdc
-	mkdir -p $(PNR_DIR)
-	grep -v '^ *set_driving_cell' $< > $@
-
-$(PNR_DIR)/views.sha256: $(VIEW_INPUTS) FORCE
-	$(call input_digest,$@,$(VIEW_INPUTS),$(PNR_VERSION))
+# $(call view_session,LAYOUT_DIR): flow/views.tcl on that folder's finished layout
+view_session = /usr/bin/time -f 'views %e s %M kB' -o $(1)/views.time \
+	env PNR_DIR=$(1) $(call pnr_session,flow/views.tcl,$(1)/views.log) && cat $(1)/views.time
 
 # The mode sessions read the slow corner's parasitics, so they follow the corner sessions. They run in
 # the open timer on the routed DEF (flow/views_sdc.tcl says why).
-write_views = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
+write_views = rm -rf $(1)/views && mkdir -p $(1)/views \
 	&& for corner in $(VIEW_CORNERS); do \
-		export VIEW_CORNER=$$corner VIEW_SDC=$(PNR_DIR)/views.sdc VIEWS_DIR=$(VIEWS_DIR); \
-		$(call run_stage,views) || exit 1; \
-		mv $(PNR_DIR)/views.log $(PNR_DIR)/views_$$corner.log; \
+		export VIEW_CORNER=$$$$corner VIEW_SDC=$(1)/views.sdc VIEWS_DIR=$(1)/views; \
+		$(call view_session,$(1)) || exit 1; \
+		mv $(1)/views.log $(1)/views_$$$$corner.log; \
 	done \
 	&& for mode in $(VIEW_MODES); do \
-		VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) DEF=$(PNR_DIR)/6_final.def \
-		openroad -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $(PNR_DIR)/views_$$mode.log 2>&1 \
-		|| { tail -n 5 $(PNR_DIR)/views_$$mode.log; exit 1; }; \
+		VIEW_MODE=$$$$mode VIEWS_DIR=$(1)/views DEF=$(1)/6_final.def \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $(1)/views_$$$$mode.log 2>&1 \
+		|| { tail -n 5 $(1)/views_$$$$mode.log; exit 1; }; \
 	done \
-	&& cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/bsc.gds
+	&& cp $(1)/6_final.gds $(1)/views/bsc.gds
 
-$(PNR_DIR)/views.done: $(PNR_DIR)/views.sha256
-	@$(call when_changed,$<,$@,$(write_views) && touch $@)
+# $(call view_rules,LAYOUT_DIR,POWER_DIR,MAKE_ARGUMENTS): the views of one layout. The power reports
+# are made by a make of their own, which chooses the simulated netlist only once the routed one
+# exists. As a prerequisite here they were chosen when this make started, which on an empty build
+# folder was the placed netlist.
+define view_rules
+$(1)/views.sdc: constraints/bsc_func.sdc
+	mkdir -p $(1)
+	grep -v '^ *set_driving_cell' $$< > $$@
 
-# The power reports are made by a make of their own, which chooses the simulated netlist only once the
-# routed one exists. As a prerequisite here they were chosen when this make started, which on an
-# empty build folder was the placed netlist.
-$(PNR_DIR)/views.power: $(PNR_DIR)/views.done FORCE
-	$(MAKE) power-reports
-	$(foreach run,$(POWER_RUNS),cp $(POWER_DIR)/$(run).rpt $(VIEWS_DIR)/power_$(run).rpt &&) touch $@
+$(1)/views.sha256: $(call view_inputs,$(1)) FORCE
+	$$(call input_digest,$$@,$(call view_inputs,$(1)),$(PNR_VERSION))
+
+$(1)/views.done: $(1)/views.sha256
+	@$$(call when_changed,$$<,$$@,$(call write_views,$(1)) && touch $$@)
+
+$(1)/views.power: $(1)/views.done FORCE
+	$(MAKE) power-reports $(3)
+	$(foreach run,$(POWER_RUNS),cp $(2)/$(run).rpt $(1)/views/power_$(run).rpt &&) touch $$@
+endef
+
+$(eval $(call view_rules,$(PNR_DIR),$(POWER_DIR)))
 
 # The pictures are drawn by the open tool from the DEF of the placed (2_place) and the routed
 # (6_final) layout, because it cannot read the router's database, and cut to 16 colours to stay a
