@@ -146,21 +146,26 @@ signoff-fast:
 ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-signoff: finish views
+# Release 1.0's layout and then release 1.1's ECO on it, each with its own checks and its sign-off run.
+signoff: finish views eco
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
+	$(MAKE) eco-own-checks eco-check-views eco-check-sdc eco-check-abstract check-eco-frozen
+	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
 
 # CLOSURE REPORTS
-# The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout.
-CLOSURE_DIR = $(BUILD)/closure
+# The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout
+# (CLASSES_LAYOUT names another layout folder).
+CLOSURE_DIR ?= $(BUILD)/closure
 # Runs that have ended (report.json is written last); a run still going is left out.
 DRC_RUNS ?= $(sort $(patsubst %/report.json,%,$(wildcard $(BUILD)/drc/default/report.json $(BUILD)/drc/seed*[0-9]/report.json)))
 DRC_JOBS ?= 2
 
-timing-classes: $(PNR_DIR)/6_final.def
+CLASSES_LAYOUT ?= $(PNR_DIR)
+timing-classes: $(CLASSES_LAYOUT)/6_final.def
 	mkdir -p $(CLOSURE_DIR)
 	for mode in func shift; do for corner in SS FF; do \
-		DEF=$(PNR_DIR)/6_final.def SPEF=$(PNR_DIR)/6_finish.spef SDC=constraints/bsc_$$mode.sdc \
+		DEF=$(CLASSES_LAYOUT)/6_final.def SPEF=$(CLASSES_LAYOUT)/6_finish.spef SDC=constraints/bsc_$$mode.sdc \
 		CORNER=$$corner MODE=$$mode openroad -exit -no_init -no_splash -threads $(THREADS) \
 		checks/timing_classes.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log || exit 1; \
 		grep -E '^(ENDPOINT|CLASS) ' $(CLOSURE_DIR)/$${mode}_$$corner.log > $(CLOSURE_DIR)/$${mode}_$$corner.txt; \
@@ -189,6 +194,7 @@ drc-windows-cache:
 # found rather than written again. Run make views first.
 .PHONY: check-views check-sdc check-abstract
 CHECKS_DIR ?= $(BUILD)/checks
+CHECK_VIEWS_DIR ?= $(PNR_DIR)/views
 
 check-views:
 	python3 checks/check_views.py --views $(PNR_DIR)/views --def $(PNR_DIR)/6_final.def --out $(CHECKS_DIR)/views
@@ -197,19 +203,19 @@ check-views:
 # pin and routed (checks/abstract_route.tcl). ORIGIN_SHIFT="X Y" moves the block off its grid.
 check-abstract:
 	mkdir -p $(CHECKS_DIR)/abstract
-	ABSTRACT=$(PNR_DIR)/views/bsc.lef OUT=$(CHECKS_DIR)/abstract ORIGIN_SHIFT="$(ORIGIN_SHIFT)" \
+	ABSTRACT=$(CHECK_VIEWS_DIR)/bsc.lef OUT=$(CHECKS_DIR)/abstract ORIGIN_SHIFT="$(ORIGIN_SHIFT)" \
 		openroad -exit -no_init -no_splash -threads $(THREADS) checks/abstract_route.tcl \
 		> $(CHECKS_DIR)/abstract/route.log 2>&1 || { grep -E '^(MISS|error)' $(CHECKS_DIR)/abstract/route.log; exit 1; }
 	grep -E '^(block origin|FIGURE)' $(CHECKS_DIR)/abstract/route.log
 
 # The hand-off SDC of each mode read back on the hand-off netlist and slow parasitics, against the
 # project's SDC of that mode on the same netlist. SDC_HANDOFF_DIR can point at a damaged copy.
-SDC_HANDOFF_DIR ?= $(PNR_DIR)/views
+SDC_HANDOFF_DIR ?= $(CHECK_VIEWS_DIR)
 check-sdc:
 	mkdir -p $(CHECKS_DIR)/sdc
 	for mode in func shift; do for which in project handoff; do \
 		if [ $$which = project ]; then sdc=constraints/bsc_$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
-		NETLIST=$(PNR_DIR)/views/bsc.v SPEF=$(PNR_DIR)/views/bsc_slow.spef SDC=$$sdc CORNER=slow \
+		NETLIST=$(CHECK_VIEWS_DIR)/bsc.v SPEF=$(CHECK_VIEWS_DIR)/bsc_slow.spef SDC=$$sdc CORNER=slow \
 		openroad -exit -no_init -no_splash -threads $(THREADS) checks/sdc_readback.tcl \
 		> $(CHECKS_DIR)/sdc/$${mode}_$$which.log 2>&1 || { tail -n 3 $(CHECKS_DIR)/sdc/$${mode}_$$which.log; exit 1; }; \
 	done; done
@@ -218,7 +224,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early
+ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff
 
 FORCE:
 

@@ -317,3 +317,73 @@ the RTL, the outline or the pins.
        the integration notes give the placement grid (2.88 by 8.64 um) that
        keeps the pins on the chip's tracks.
      - ``make check-abstract``, fault ``abstract_off_grid`` (run 43)
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (per-lane saturation counters made as a functional
+ECO on the routed layout of release 1.0, with spare cells) was reviewed in
+the same way before the patch was written. Five findings, all taken into the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Placement of the frozen check compares only the base's own cells, so
+       new counter cells and spares never show as changes, and an exception
+       that matches no change fails the check. One reason string cannot
+       carry one reason per group either.
+     - high
+     - The frozen table lists only the base cells that the ECO removes or
+       moves, under one reason, generated from the ECO record and held to
+       it by ``make check-eco-frozen``. Goals bound both counts.
+     - ECO sign-off frozen and goals checks (234 removed, 0 moved, run 47)
+   * - E2
+     - Behind the existing counter clock gate, whose enable has no
+       saturation term, a lane that saturates with no other counter event
+       gets no clock edge and reads 0. A new gate that is not copied leaves
+       the new flops unclocked.
+     - high
+     - Each counter and the event registers have their own gate, whose
+       enable cone is copied with the data cones, and each new gate hangs
+       on a base clock branch chosen for its registers' arrival.
+     - Bench run with saturations as a lane's only counter events on RTL
+       and both netlists, equivalence against the patched synthesis (run
+       47)
+   * - E3
+     - Hold buffers added after detailed routing are never routed, and new
+       sinks on a base clock leaf cost the base flops on that leaf hold
+       margin (9.4 ps at release 1.0) without repair.
+     - high
+     - The ECO ends in the flow's routed repair round: fill out,
+       incremental global route, setup and hold repair of the whole design
+       at SS and FF, legalization with base cells locked, the changed nets
+       rerouted, fill.
+     - ECO sign-off timing, LVS and routing checks, worst endpoints by
+       class before and after (runs 46 and 47)
+   * - E4
+     - The floorplan and scan check requires every scan flop on a chain,
+       and the stage's constraint check lists the spare flops' tied clock
+       pins as unclocked.
+     - medium
+     - The own checks and the stage exempt the spare instances by name, and
+       fail when the pattern matches nothing or a spare is chained or
+       clocked.
+     - ``make eco-own-checks``, faults ``eco_flop_unchained`` and
+       ``eco_scan_chain_cut`` (run 47)
+   * - E5
+     - The new ``clk`` flops beside the counters lie among chain 15's
+       ``cfg_clk`` flops, so nearest-chain stitching puts core flops on the
+       configuration chain; all on chain 0 make it 11% longer.
+     - high
+     - New flops join only core chains 0 to 14, behind the nearest chain
+       flop of a chain that has grown by fewer than 20.
+     - Scan shift through all 16 chains of the ECO netlist, chain table of
+       the integration notes (run 46)

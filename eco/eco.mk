@@ -25,6 +25,11 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.sha256
 		&& python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) \
 		&& touch $@)
 
+# The patched bench on the patched RTL, as continuous integration runs it
+.PHONY: eco-ci-signoff
+eco-ci-signoff: eco-src
+	signoff run signoff/bsc_eco.toml --only lock,design,bench --out $(BUILD)/signoff-eco-ci
+
 # PATCHED SYNTHESIS
 # The settings of release 1.0, on the patched RTL.
 eco-synth: $(ECO_SYNTH_DIR)/bsc.v
@@ -130,10 +135,45 @@ eco-check-views:
 		--known 'reg_wdata[0]:setup'
 
 eco-check-sdc:
-	$(MAKE) --no-print-directory check-sdc PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory check-sdc CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_DIR)/checks
 
 eco-check-abstract:
-	$(MAKE) --no-print-directory check-abstract PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory check-abstract CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_DIR)/checks
 
 # The power runs are taken again when the patched bench changes (eco/checks.mk).
 $(ECO_PNR_DIR)/views.power: eco-power-ratio
+
+# DRC WINDOWS
+# Sign-off's DRC draws on the ECO layout ('signoff run signoff/bsc_eco.toml --only drc --seed N
+# --out build/eco/drc/seedN'), and the flow's deck on cuts of the windows that no draw reached, as
+# for the base.
+ECO_DRC_RUNS ?= $(sort $(patsubst %/report.json,%,$(wildcard $(ECO_DIR)/drc/default/report.json $(ECO_DIR)/drc/seed*[0-9]/report.json)))
+
+.PHONY: eco-drc-windows eco-drc-windows-cache eco-drc-rest
+eco-drc-windows:
+	python3 checks/drc_windows.py $(ECO_PNR_DIR)/6_final.def $(ECO_DRC_RUNS) --cache $(ECO_DIR)/drc/windows.json
+
+eco-drc-windows-cache:
+	python3 checks/drc_windows.py $(ECO_PNR_DIR)/6_final.def $(ECO_DRC_RUNS) --cache $(ECO_DIR)/drc/windows.json \
+		|| [ $$? -eq 2 ]
+
+eco-drc-rest: eco-drc-windows-cache
+	python3 checks/drc_rest.py $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(ECO_DRC_RUNS) --cache $(ECO_DIR)/drc/windows.json \
+		--out $(ECO_DIR)/drc/rest$(if $(DRC_PLANT),-plant) --jobs $(DRC_JOBS) $(DRC_PLANT)
+
+# SPARE REACH
+# The largest distance from a core point outside the SRAMs to the nearest spare of each kind.
+.PHONY: eco-spare-reach
+eco-spare-reach:
+	python3 checks/spare_reach.py $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/spares.txt \
+		--macro fakeram_256x128 16.72 84.0 --macro fakeram7_256x32 8.36 42.0
+
+# PICTURE
+# The ECO layout's placement with the new cells and the spares marked (flow/eco_picture.py).
+picture: doc/images/bsc_eco.png
+
+doc/images/bsc_eco.png: $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/eco_2_repair.odb flow/eco_picture.py
+	mkdir -p $(dir $@)
+	python3 flow/eco_picture.py $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/eco_2_repair.changes.txt $@ \
+		--width 1200 --macro-size fakeram_256x128 16.72 84.0 --macro-size fakeram7_256x32 8.36 42.0
