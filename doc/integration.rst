@@ -8,6 +8,13 @@ core, and is configured from the north through the register port. The ports,
 fields and registers are given in the interface document, and the function
 in the specification.
 
+These notes describe release 1.1, the hand-off of the ECO layout. Release
+1.1 adds the per-lane saturation counters ``CNT_SAT`` at 0x0038 to 0x003B as
+a functional ECO on the routed layout of release 1.0, and places spare cells
+for later metal-only fixes. The outline, the pins, the SRAMs and every base
+cell that the ECO kept stand where release 1.0 put them. The section
+"Changes from release 1.0" says what the chip must take again.
+
 Clocks and resets
 -----------------
 
@@ -206,23 +213,87 @@ chain has its own ``scan_in`` and ``scan_out`` pin on the south edge.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 13
+   * - 0, 1 and 7 to 13
      - ``clk``
      - 632
-   * - 14
+   * - 2 and 14
      - ``clk``
      - 633
+   * - 3, 4 and 5
+     - ``clk``
+     - 652
+   * - 6
+     - ``clk``
+     - 651
    * - 15
      - ``cfg_clk``
      - 78
+
+The chain lengths are those of release 1.1. The 80 flops of the ECO joined
+chains 2 to 6, each behind the nearest flop of its chain, so no chain grew by
+more than 20 and chain 15 kept only ``cfg_clk`` flops.
 
 Both clocks run at 10 ns in scan shift. With ``scan_mode`` high the two
 reset synchronizers are bypassed, so the tester drives ``rst_n`` and
 ``cfg_rst_n`` straight to the flops. Every clock gate opens while both
 ``scan_mode`` and ``scan_en`` are high. Capture takes place with ``scan_en``
 low and ``scan_mode`` still high, and the clock gates then follow their
-functional enables. The shift of all 16 chains on the routed netlist is
-recorded in ``runs/32-own-checks-on-final-layout.rst``.
+functional enables. The shift of all 16 chains (9,639 flops) on the ECO
+netlist is recorded in ``runs/47-eco-signoff.rst``.
+
+Spare cells
+-----------
+
+The ECO placed 66 clusters of spare cells on a grid of 15 columns by 10 rows
+over the core, leaving out the grid points over or beside the SRAMs. Each
+cluster has one cell of each kind below, 660 cells in all (1.2% of the
+base's placed cells). Their inputs are tied low by the cluster's tie cell and
+their outputs are open. They are fixed, never resized, and named
+``spare_<column>_<row>_<kind>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Farthest core point from one (um, Manhattan)
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 40.8
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 40.6
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 40.7
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 41.1
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 40.3
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 40.9
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 40.7
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_R``
+     - 40.8
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 40.9
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 40.8
+
+The kit has no 2:1 multiplexer, so the ``mux2`` spare is an AO22, with the
+cluster's inverter giving the inverted select. The spare flop is on no clock
+tree and no scan chain, and its clock pin is tied low like its data pin. The
+distances are measured from every core point outside the SRAMs
+(``make eco-spare-reach``). The project's own checks leave the spares out by
+name, and the chip's tests should do the same.
 
 What the chip must not do
 -------------------------

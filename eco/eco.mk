@@ -103,7 +103,7 @@ $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.def flow/gds_merge.py
 # The [frozen] table of the ECO sign-off configuration must list exactly the base cells that the
 # ECO layout's record gives as removed or moved.
 .PHONY: check-eco-frozen eco-frozen-table
-eco-frozen-table: $(ECO_PNR_DIR)/eco_2_repair.odb
+eco-frozen-table:
 	mkdir -p $(ECO_DIR)/checks
 	python3 eco/frozen_except.py $(ECO_PNR_DIR)/eco_2_repair.changes.txt > $(ECO_DIR)/checks/frozen.toml
 
