@@ -46,13 +46,15 @@ eco-cell-models:
 eco-scan-shift: eco-cell-models
 	$(ECO_SIM) scan-shift
 
-# The bench reads its cases from tests/cases under the folder that it runs in, the project's root
-# here as in sign-off. While the patched bench does so, the patched model's cases of the runs below
-# must equal those.
+# The patched bench finds its cases beside its own source, from the path that the file list gives
+# it. Where a bench reads tests/cases under the folder that it runs in instead, the project's root
+# here as in sign-off, the patched model's cases of the runs below must equal those.
 ECO_BENCH_RUNS = idle workload partial
 
 eco-bench-cases: eco-src
-	if grep -q '"tests/cases/"' $(ECO_SRC)/tb/bsc_tb.sv; then for run in $(ECO_BENCH_RUNS); do \
+	if grep -q '`__FILE__' $(ECO_SRC)/tb/bsc_tb.sv && grep -qx '$(ECO_SRC)/tb/bsc_tb.sv' $(ECO_SRC)/bench.f; then \
+		echo "the patched bench reads $(ECO_SRC)/tests/cases"; \
+	else for run in $(ECO_BENCH_RUNS); do \
 		diff -rq tests/cases/$$run $(ECO_SRC)/tests/cases/$$run \
 		|| { echo "the patched model's $$run case is not the one that the bench reads"; exit 1; }; done; fi
 
@@ -60,7 +62,7 @@ eco-fourstate: eco-cell-models eco-bench-cases
 	$(ECO_SIM) fourstate
 
 # The activity runs are taken again whenever the bench or its cases change.
-ECO_BENCH_INPUTS = $(shell cat $(ECO_SRC)/bench.f) $(wildcard $(foreach run,$(ECO_BENCH_RUNS),tests/cases/$(run)/*))
+ECO_BENCH_INPUTS = $(shell cat $(ECO_SRC)/bench.f) $(wildcard $(foreach run,$(ECO_BENCH_RUNS),tests/cases/$(run)/* $(ECO_SRC)/tests/cases/$(run)/*))
 
 $(ECO_VERIF_DIR)/bench.sha256: eco-src FORCE
 	$(call input_digest,$@,$(ECO_BENCH_INPUTS),)
