@@ -90,6 +90,16 @@ def cut_window(layout, box_um, path, plant):
     return count
 
 
+def rule_name(text):
+    """A few rules of the deck are named by two adjacent strings, the rule and then the rule with its
+    description, which the report joins ("R" "R : text" gives "RR : text")."""
+    head = text.split(" : ")[0].strip()
+    half = len(head) // 2
+    if len(head) % 2 == 0 and head[:half] == head[half:]:
+        return head[:half]
+    return head
+
+
 def markers(report_path):
     """(rule, box in um) for each marker item of a KLayout report database."""
     tree = ElementTree.parse(report_path)
@@ -100,7 +110,7 @@ def markers(report_path):
         if name is None:
             continue
         description = (category.findtext("description") or "").split()
-        names[name] = name.strip() or (description[0] if description else "")
+        names[name] = rule_name(name) if name.strip() else (description[0] if description else "")
     found = []
     for item in tree.getroot().iter("item"):
         key = item.findtext("category", "").strip("'")

@@ -16,3 +16,20 @@ bsc,setup_slack_ns,0.024888
 bsc,synth_cells,47391
 bsc,timed_endpoints,48231
 bsc,wire_length_um,444345
+bsc_eco,bench_cycles,56196
+bsc_eco,bench_ingress_rate_pct,94.2
+bsc_eco,bench_window_end_ns,48690.1
+bsc_eco,bench_window_start_ns,12839.4
+bsc_eco,cell_area_um2,8331.61
+bsc_eco,core_area_um2,27629.7
+bsc_eco,die_area_um2,29113.3
+bsc_eco,excepted_endpoints,2500
+bsc_eco,exceptions,15
+bsc_eco,hold_slack_ns,0.009376
+bsc_eco,max_delays_ns,4.889
+bsc_eco,period_ns,0.889
+bsc_eco,power_mw,46.0242
+bsc_eco,setup_slack_ns,0.022036
+bsc_eco,synth_cells,47579
+bsc_eco,timed_endpoints,48649
+bsc_eco,wire_length_um,451890
