@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Release 1.1 of ``bsc`` adds one read-only counter per lane, ``CNT_SAT[l]``
+at 0x0038 + l, which counts the drained subcarrier samples whose I or Q the
+drain saturated, so that software can see clipping when it sets
+``LANE_SHIFT``. The interface document and the
+specification describe it. The change was made as a functional ECO on the
+routed layout of release 1.0, the way a late change to a handed-off block is
+made: the outline, the pins, the SRAMs and every base cell that the patch
+kept stand where release 1.0 put them. The same ECO placed spare cells for
+later fixes in metal alone, and the release carries the corrected timing
+models.
+
+The frozen RTL and the scripts that build release 1.0 are unchanged, and
+``make`` still rebuilds its layout. The RTL, model and bench change is a set
+of patches in ``eco/`` that make applies to a copy, the ECO is a script on
+the base's routed database (``make eco``), and it has its own sign-off
+configuration, ``signoff/bsc_eco.toml``, with the same locked limits and a
+frozen table.
+
+The whole ECO sign-off with ``--record`` gave SIGNOFF PASS, 30 checks, on
+the ECO layout (run 47), and the own checks passed on it: SLVT 5.8%, gated
+flops 98.9%, idle and partial-load ratios 10.4% and 34.8%, the scan shift of
+16 chains, the four-state idle run, the feed points, the floorplan targets
+and the views.
+
+The ECO
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Patched synthesis
+     - 47,503 logic cells (47,322 in release 1.0), 80 new flops, 9 new
+       clock gates
+   * - Cells added
+     - 841 by the patch (752 copied gates, 80 scan flops, 9 clock gates),
+       80 by the repair round, 660 spares
+   * - Base cells removed, resized, moved
+     - 234 (gates of the replaced read-data logic), 0, 0
+   * - Nets rerouted
+     - 2,279
+   * - Setup, hold (sign-off)
+     - +22.0 ps at SS, +9.4 ps
+   * - Scan chains
+     - chains 2 to 6 grew by 1, 20, 20, 20 and 19 flops; 9,639 flops in 16
+       chains
+
+``runs/46-eco-layout.rst`` gives the steps, the two faults that the first
+trials showed (new clock gates early on their leaves, and a scan rewiring
+that bypassed the base's buffers) and the worst endpoints by class before
+and after.
+
+Spares
+~~~~~~
+
+66 clusters on a 15 by 10 grid, each with an inverter, a buffer, NAND2,
+NOR2, AOI22, OAI22, XOR2, an AO22 in place of the kit's missing 2:1 mux, a
+plain flop and a tie cell: 660 cells, 1.2% of the base's placed cells. No core
+point outside the SRAMs lies more than 41.1 um (Manhattan) from a spare of
+each kind. The integration notes give the names and the grid.
+
+Views
+~~~~~
+
+``make views`` writes the views of the ECO layout into
+``build/eco/pnr/views/``, and ``make eco-check-views``, ``make
+eco-check-sdc`` and ``make eco-check-abstract`` pass on them.
+
+- The abstract is that of release 1.0: ``bsc.lef`` of both releases is equal
+  apart from its header, with the same outline, 321 pins and obstructions.
+- The timing models change in two ways. The recovery arcs of ``rst_n`` and
+  ``cfg_rst_n`` now give the slack of flat timing (they were up to 236 ps
+  optimistic in release 1.0), and each input's hold arc includes the delay
+  of its port wire. No arc is more than 5 ps optimistic against flat timing;
+  the largest difference left is ``reg_wdata[0]`` setup, 6.0 ps pessimistic
+  at FF. The ECO itself moves three port checks by more than 20 ps:
+  ``egr_valid``, ``ing_smp_ready`` and ``ing_sec_ready`` setup lose 59, 78 and
+  74 ps at SS (to 28.5, 38.0 and 50.6 ps at the chip's budgets), because
+  three new gates load the core reset's bypass net that these outputs read.
+  The block's worst port check is unchanged (28.2 ps).
+- The netlist holds the new logic, the 80 new flops in their chains and the
+  spare cells. The GDS is the ECO layout.
+- The power reports come from the patched bench's runs on the ECO layout.
+
+Estimates
+~~~~~~~~~
+
+As in release 1.0, every figure that includes SRAM timing or power rests on
+the kit's typical-only SRAM views, and the IR drop assumes chip M8 straps at
+a 20 um pitch for each net.
+
+Open items
+~~~~~~~~~~
+
+- Sign-off's DRC draws reached 210 of the 315 windows of the ECO layout, all
+  clean; the flow's deck checks the other 105 on cuts (run 47,
+  ``signoff/pending`` row ``eco_drc_windows``). Release 1.0's layout stands at
+  274 and 41 (run 44).
+- Three new gates load the core reset's bypass net, so ``egr_valid``,
+  ``ing_smp_ready`` and ``ing_sec_ready`` have 59 to 78 ps less setup slack at
+  SS than in release 1.0. They still meet their budgets, and the chip must
+  take the timing models of release 1.1.
+- The bench checks a clear written during a burst of saturations only within
+  a bound, since the ports cannot show whether the clear or the event of the
+  same cycle won. The 0xFFFF check runs on traffic that the bench builds, not
+  on the model's cases.
+- Mutant 11 is caught only by the four-state idle run, and mutant 28 is
+  proved by open tools only (run 41). Mutant draws other than sign-off's
+  default miss the bars on release 1.0 logic; none of their survivors lies in
+  the new logic.
+- The rtl check leaves the window's 8 overrun-add compare points to random
+  cycles (run 35).
+
+
 Version 1.0
 -----------
 
