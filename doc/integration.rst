@@ -313,8 +313,9 @@ What the chip must not do
 Power
 -----
 
-The power of one instance at TT (0.70 V, 25 C) on the routed layout, from
-the activity of three testbench runs, is given below in mW. The ``workload``
+The power of one instance of release 1.1 at TT (0.70 V, 25 C) on the ECO
+layout, from the activity of three testbench runs, is given below in mW
+(release 1.0: 23.59, 7.66 and 2.48 mW for the block). The ``workload``
 run is full load, ``partial`` carries four streams with two beams enabled,
 and in ``idle`` the clocks run with no sections.
 
@@ -326,29 +327,29 @@ and in ``idle`` the clocks run with no sections.
      - ``partial``
      - ``idle``
    * - Clock tree
-     - 3.67
-     - 1.78
-     - 1.27
+     - 3.70
+     - 1.80
+     - 1.30
    * - Registers
-     - 6.30
+     - 6.31
      - 2.22
      - 0.13
    * - Logic
      - 4.11
-     - 0.89
+     - 0.90
      - 0.05
    * - Standard cells
-     - 14.09
-     - 4.89
-     - 1.45
+     - 14.12
+     - 4.91
+     - 1.47
    * - SRAMs (estimate)
      - 9.50
      - 2.77
      - 1.03
    * - Block
-     - 23.59
-     - 7.66
-     - 2.48
+     - 23.62
+     - 7.68
+     - 2.50
 
 The block leaks 1.09 mW, of which 1.03 mW is in the SRAMs. The timing models
 carry no leakage, so the chip should take it from here. Every SRAM figure
@@ -356,13 +357,14 @@ rests on the kit's typical-only SRAM views and is an estimate. The largest
 partial-sum SRAM takes 2.23 mW of its 4 mW budget and the largest weight SRAM
 0.15 mW of its 1.5 mW. The sign-off command adds the SRAM budgets to the
 Liberty power for its own power and IR figures, so its block power of 46.0 mW
-is an upper bound.
+is an upper bound. The spare cells only leak.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into
-``build/pnr/views/``, and ``make check-views`` holds them to the layout.
+``make views`` writes the views of release 1.1 from the ECO layout into
+``build/eco/pnr/views/``, and ``make eco-check-views`` holds them to that
+layout. The same target writes release 1.0's views into ``build/pnr/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +408,13 @@ delays like those of any cell and must not add a check derate on it. The
 model's port delays count from the block's mean clock arrival at its port
 registers, like the port budgets above.
 
-The recovery arcs of ``rst_n`` and ``cfg_rst_n`` include the synchronizer's
-clock arrival and are optimistic by up to 236 ps at SS. The chip should time
-the assertion of the resets to the block's flat slack (471 ps at SS for
-``rst_n``), which ``runs/38-views.rst`` gives with the rest of the comparison.
-At every other port the models agree with flat timing within 5 ps at SS and
-FF, or the difference is listed there with its reason.
+The recovery arcs of ``rst_n`` and ``cfg_rst_n`` give the slack of flat
+timing: the block bounds each reset with a maximum delay that ignores clock
+latency, and the arc holds that path delay and the recovery time (471 ps of
+slack at SS for ``rst_n``). Each input's hold arc includes the delay of its
+port wire. No arc gives more slack than flat timing by over 5 ps at SS or FF,
+and ``make eco-check-views`` fails on one that does. Release 1.0's models
+were up to 236 ps optimistic on the reset arcs.
 
 The abstract's obstructions cover M1 to M7 over the whole outline, pins
 included, as the abstract writer draws them. The open router routed all 319
@@ -425,5 +428,21 @@ the project's constraints (run 43). A first version, written in the router's
 own session, named in the ``shift`` mode reference registers behind clock
 gates, which the open timer leaves unclocked under the mode's test enable,
 so 131 port endpoints went untimed; the views of run 43 replace it.
+
+Changes from release 1.0
+------------------------
+
+- ``CNT_SAT[0]`` to ``CNT_SAT[3]`` at 0x0038 to 0x003B, read only and
+  cleared on write, count each lane's drained samples that the drain
+  saturated (interface document). 0x003C to 0x003F read 0 as before.
+- The abstract is unchanged: outline, 321 pins and obstructions are those of
+  release 1.0, so the chip's floorplan and routing to the pins stand.
+- The chip must take again the timing models (the new reset arcs, the hold
+  arcs, and port paths that the ECO moved, of which ``egr_valid``,
+  ``ing_smp_ready`` and ``ing_sec_ready`` setup lost 59 to 78 ps at SS), the
+  netlist (new logic, 80 new scan flops, spare cells), the GDS, the SPEF and
+  the constraints, and must time, simulate and merge the block again.
+- The scan chains are longer (Scan test) and the spare cells are new (Spare
+  cells).
 
 The state of sign-off and the measured results are given in the README.

@@ -211,3 +211,21 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 55.5% utilization
+   * - ``46-eco-layout``
+     - release 1.1 ECO on release 1.0's routed layout, patch and repair
+       round, sign-off timing
+     - +22.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,581 cells added, 234 removed
+   * - ``47-eco-signoff``
+     - whole ECO sign-off with --record, SIGNOFF PASS, own checks, DRC
+       windows
+     - +22.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 56.1% utilization
