@@ -4,7 +4,8 @@ Release notes
 Version 1.1
 -----------
 
-Release 1.1 of ``bsc`` adds one read-only counter per lane, ``CNT_SAT[l]``
+Release 1.1 of ``bsc`` is commit 97c83d9. It adds one read-only counter per
+lane, ``CNT_SAT[l]``
 at 0x0038 + l, which counts the drained subcarrier samples whose I or Q the
 drain saturated, so that software can see clipping when it sets
 ``LANE_SHIFT``. The interface document and the
@@ -27,6 +28,13 @@ the ECO layout (run 47), and the own checks passed on it: SLVT 5.8%, gated
 flops 98.9%, idle and partial-load ratios 10.4% and 34.8%, the scan shift of
 16 chains, the four-state idle run, the feed points, the floorplan targets
 and the views.
+
+One ``make signoff SIGNOFF_ARGS="--release -j 10"`` from a clean checkout of
+the commit, with an empty build folder, rebuilt release 1.0's layout and the
+ECO layout, the views and the own checks of both. Its run of
+``signoff/bsc.toml`` gave SIGNOFF PASS on the rebuilt base, and its run of
+``signoff/bsc_eco.toml`` with the release bars gave SIGNOFF PASS with nothing
+open, every recorded figure equal to run 47 (``runs/48-release-1.1.rst``).
 
 The ECO
 ~~~~~~~

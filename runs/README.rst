@@ -229,3 +229,12 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 56.1% utilization
+   * - ``48-release-1.1``
+     - make signoff with the release bars from a clean checkout of 97c83d9:
+       SIGNOFF PASS for release 1.0 and release 1.1
+     - +22.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 56.1% utilization
