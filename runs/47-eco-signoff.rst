@@ -168,6 +168,18 @@ own DRC has not run on those 105, which stays the pending row
 of the script's defaults; the rerun was made with its ``--windows`` and
 ``--seconds`` options by hand.
 
+Weaknesses
+----------
+
+- The chain rule of the floorplan check covers the scan flops only, so a new
+  flop left as a plain flop would pass it; the equivalence check and the scan
+  shift would not show it either, since neither names the flops that a chain
+  must hold.
+- ``drc_rest.py`` was last seen failing on its planted M2 fault before the
+  change to its rule names (run 44); the planted run was not repeated.
+- The three windows that timed out were checked by hand with longer
+  time-outs, not by ``make eco-drc-rest`` as it stands.
+
 Not run here
 ------------
 
