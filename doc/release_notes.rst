@@ -5,16 +5,14 @@ Version 1.1
 -----------
 
 Release 1.1 of ``bsc`` is commit 97c83d9. It adds one read-only counter per
-lane, ``CNT_SAT[l]``
-at 0x0038 + l, which counts the drained subcarrier samples whose I or Q the
-drain saturated, so that software can see clipping when it sets
-``LANE_SHIFT``. The interface document and the
-specification describe it. The change was made as a functional ECO on the
-routed layout of release 1.0, the way a late change to a handed-off block is
-made: the outline, the pins, the SRAMs and every base cell that the patch
-kept stand where release 1.0 put them. The same ECO placed spare cells for
-later fixes in metal alone, and the release carries the corrected timing
-models.
+lane, ``CNT_SAT[l]`` at 0x0038 + l, which counts the drained subcarrier
+samples whose I or Q the drain saturated, so that software can see clipping
+when it sets ``LANE_SHIFT``. The interface document and the specification
+describe it. The change was made as a functional ECO on the routed layout of
+release 1.0, the way a late change to a handed-off block is made: the
+outline, the pins, the SRAMs and every base cell that the patch kept stand
+where release 1.0 put them. The same ECO placed spare cells for later fixes
+in metal alone, and the release carries the corrected timing models.
 
 The frozen RTL and the scripts that build release 1.0 are unchanged, and
 ``make`` still rebuilds its layout. The RTL, model and bench change is a set
