@@ -233,3 +233,6 @@ FORCE:
 
 # RELEASE 1.1
 include eco/eco.mk
+
+# RELEASE 1.2
+include eco/metal.mk

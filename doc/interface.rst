@@ -358,9 +358,10 @@ of a pending register return the pending copy.
      - [14:0] beam ID carried in the egress tag
    * - 0x0038 + l
      - ``CNT_SAT[l]``
-     - RO, clear on write
+     - RO, clear on read
      - [15:0] drained subcarrier samples of lane l whose I or Q the drain
-       saturated, saturating. New in release 1.1
+       saturated, saturating. New in release 1.1, clear on read from
+       release 1.2
    * - 0x1000 + 256 l + 16 s + b
      - ``WEIGHT[l][s][b]``
      - RW, loading page
@@ -373,6 +374,21 @@ loading page. Weight words are not cleared by reset. A lane whose index is
 ``LANES`` or more reads 0 and ignores writes.
 
 ``CNT_SAT`` was added in release 1.1, and release 1.0 reads 0 at these
-addresses. A counter clears on any write to its address, and a clear in the
-same cycle as a saturation wins, so that event is not counted. The counters
-are in the core domain and are cleared by a core reset.
+addresses. From release 1.2 a read returns the count and, in the same ``clk``
+cycle, loads the counter with the saturation events of that cycle (0, 1 or 2).
+Every event is therefore counted exactly once over a sequence of reads, until
+the counter stops at 0xFFFF, and a read of a stopped counter returns 0xFFFF.
+Writes to ``CNT_SAT`` are ignored. The counters are in the core domain and are
+cleared by a core reset. Release 1.1 cleared a counter on any write to its
+address instead, with the clear winning over a saturation in the same cycle,
+so the events between a read and its clearing write were lost.
+
+A configuration reset alone can meet a ``CNT_SAT`` read in flight. A
+``cfg_rst_n`` assertion from the ``cfg_clk`` cycle after the one in which the
+request is taken up to the cycle of ``reg_ack`` loses the count of that read:
+the core has already read and restarted the counter, and the master gets no
+acknowledge. The request stays high for at least one ``cfg_clk`` cycle, which
+is longer than the core needs to synchronize it and perform the read. Only for
+an assertion in the cycle in which the request is taken is the outcome free
+(the read is performed or not). Events after the read are counted in either
+case.

@@ -153,7 +153,9 @@ A subcarrier sample of the word is saturated when r of its I or of its Q lies
 outside that range. Each drained word adds its number of saturated samples (0,
 1 or 2) to the lane's ``CNT_SAT``, which stops at 0xFFFF. Words of PRBs that
 were forced complete are drained and counted like the others. ``CNT_SAT`` is
-new in release 1.1.
+new in release 1.1. From release 1.2 a read of ``CNT_SAT`` restarts the count
+with the events of the same cycle, so no event is lost between reads (Register
+map in the interface document).
 
 The word carries the lane's active beam ID, the symbol, the PRB and the pair.
 Only PRBs that were taken by a slot are drained, so untouched PRBs produce no
