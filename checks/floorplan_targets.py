@@ -20,6 +20,17 @@ ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W"
 CHAINS = 16
 CFG_CHAIN = 15
 
+# Flops that stay off the chains by design, each with the reset port that its asynchronous reset
+# must come from and the reason. Tie cells take their flop's name, so only flops are matched. An
+# entry that matches no flop is a miss, and so is a matched flop without an asynchronous reset from
+# that port.
+SYNCHRONIZER = ("reset synchronizer: it asserts asynchronously, the kit has no scan flop with an asynchronous "
+                "reset, and scan_mode bypasses it so that the tester drives the reset itself")
+UNSCANNED = [
+    ("u_core_reset.stage*", "rst_n", SYNCHRONIZER),
+    ("u_cfg_reset.stage*", "cfg_rst_n", SYNCHRONIZER),
+]
+
 misses = {}  # kind -> texts
 
 
@@ -81,8 +92,13 @@ class Netlist:
         return found[1] if found and found[0] == "PIN" else None
 
 
-def is_flop(master_name):
-    return re.match(r"(DFF|SDF)", master_name) is not None
+# Every flop and latch of the kit has a CLK pin. A clock gate has one too, with a gated clock out.
+def is_flop(master):
+    return not master.cls.startswith("BLOCK") and "CLK" in master.pins and "GCLK" not in master.pins
+
+
+def is_scan_flop(master):
+    return is_flop(master) and "SI" in master.pins and "SE" in master.pins
 
 
 # CHECKS
@@ -286,7 +302,7 @@ def read_chains(path):
     return {chain: [flop for _, flop in sorted(flops, key=lambda entry: entry[0])] for chain, flops in entries.items()}
 
 
-def exempt_instances(design, patterns):
+def exempt_instances(design, masters, patterns):
     names = set()
     for pattern in patterns:
         found = {name for name in design.components if fnmatch.fnmatchcase(name, pattern)}
@@ -295,21 +311,45 @@ def exempt_instances(design, patterns):
         names |= found
     if patterns:
         figure("exempt_instances", len(names))
-        figure("exempt_flops", sum(1 for name in names if is_flop(design.components[name].master)))
+        figure("exempt_flops", sum(1 for name in names if is_flop(masters[design.components[name].master])))
+    return names
+
+
+def unscanned_instances(design, netlist):
+    names = set()
+    for pattern, port, reason in UNSCANNED:
+        found = sorted(name for name in design.components
+                       if fnmatch.fnmatchcase(name, pattern) and is_flop(netlist.master(name)))
+        if not found:
+            miss(f"unscanned entry {pattern} matches no flop", "unscanned")
+        print(f"UNSCANNED {pattern} ({len(found)} flops): {reason}")
+        for name in found:
+            master = netlist.master(name)
+            reset = netlist.net_of.get((name, "RESETN"))
+            origin = netlist.source(reset) if reset else None
+            if "RESETN" not in master.pins:
+                miss(f"{name} ({master.name}) matches {pattern} but has no asynchronous reset", "unscanned")
+            elif origin != ("PIN", port):
+                where = "no driver" if origin is None else origin[1] if origin[0] == "PIN" else origin[0]
+                miss(f"{name} matches {pattern} but its reset comes from {where}, not {port}", "unscanned")
+            else:
+                names.add(name)
+    figure("unscanned_flops", len(names))
     return names
 
 
 def check_chains(design, masters, path, args):
-    exempt = exempt_instances(design, args.exempt)
+    exempt = exempt_instances(design, masters, args.exempt)
     if not os.path.exists(path):
         miss(f"scan chain list {path} is missing")
         return
     chains = read_chains(path)
     netlist = Netlist(design, masters)
+    unscanned = unscanned_instances(design, netlist)
 
     # An exempt instance is held out of the rules below only while it is on no chain and no clock.
     for name in sorted(exempt):
-        domain = netlist.clock_domain(name) if is_flop(design.components[name].master) else None
+        domain = netlist.clock_domain(name) if is_flop(netlist.master(name)) else None
         if domain:
             miss(f"exempt flop {name} is clocked from {domain}", "exempt")
     figure("scan_chains", len(chains))
@@ -327,14 +367,21 @@ def check_chains(design, masters, path, args):
                 miss(f"{flop} is on chains {seen[flop]} and {chain}", "twice")
             if flop in exempt:
                 miss(f"chain {chain}: {flop} is exempt, so it must be on no chain", "exempt")
+            elif not is_scan_flop(netlist.master(flop)):
+                miss(f"chain {chain}: {flop} ({design.components[flop].master}) is not a scan flop", "plain")
             seen[flop] = chain
             domain = netlist.clock_domain(flop)
             if domain != wanted:
                 miss(f"chain {chain}: {flop} is clocked from {domain or 'an untraced source'}, not {wanted}", "domain")
-    scan_flops = [name for name, component in design.components.items()
-                  if component.master.startswith("SDF") and name not in exempt]
+    # Every other flop or latch must be a scan flop on a chain.
+    flops = {name: component.master for name, component in design.components.items()
+             if is_flop(masters[component.master]) and name not in exempt}
+    scan_flops = [name for name, master in flops.items() if is_scan_flop(masters[master])]
+    figure("flops", len(flops))
     figure("scan_flops", len(scan_flops))
     figure("chained_flops", len(seen))
+    for name in sorted(set(flops) - set(scan_flops) - unscanned):
+        miss(f"flop {name} ({flops[name]}) is not a scan flop", "plain")
     for name in sorted(set(scan_flops) - set(seen)):
         miss(f"scan flop {name} is on no chain", "unchained")
 
@@ -343,7 +390,7 @@ def check_chains(design, masters, path, args):
         port = f"scan_out[{chain}]"
         net = design.pins[port].net if port in design.pins else None
         found = netlist.source(net) if net else None
-        if not found or found[0] == "PIN" or not is_flop(design.components[found[0]].master):
+        if not found or found[0] == "PIN" or not is_flop(netlist.master(found[0])):
             miss(f"{port} is not driven by a flop, so chain {chain} is not stitched")
             continue
         last = found[0]
@@ -356,7 +403,7 @@ def check_chains(design, masters, path, args):
         if origin[0] == "PIN":
             first_stage = origin[1] in args.async_ports
         else:
-            first_stage = (is_flop(design.components[origin[0]].master)
+            first_stage = (is_flop(netlist.master(origin[0]))
                            and netlist.clock_domain(origin[0]) != netlist.clock_domain(last))
         if first_stage:
             miss(f"chain {chain} ends on {last}, the first stage of a synchronizer")

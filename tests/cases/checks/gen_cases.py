@@ -38,6 +38,22 @@ def spares(faults=()):
     return result
 
 
+def reset_synchronizers(faults=()):
+    """Both reset synchronizers: flops with an asynchronous reset, on no chain, and in the layout only."""
+    result = []
+    for domain, clock, reset in (("core", "clk", "rst_n"), ("cfg", "cfg_clk", "cfg_rst_n")):
+        if "sync_reset" in faults and domain == "cfg":
+            reset = "rst_n"
+        for stage in (1, 2):
+            data = "sync_high" if stage == 1 else f"{domain}_rst_s1"
+            result.append((f"u_{domain}_reset.stage{stage}", "DFFASRHQNx1" + R,
+                           {"CLK": clock, "D": data, "RESETN": reset, "SETN": "sync_high", "QN": f"{domain}_rst_s{stage}"}))
+    result.append(("u_sync_tie", "TIEHIx1" + R, {"H": "sync_high"}))
+    if "plain_flop" in faults:
+        result.append(("u_core_plain", "DFFHQNx1" + R, {"CLK": "gclk0_b", "D": "q_0_0", "QN": "plain_q"}))
+    return result
+
+
 def cells(chain_end_fault=False, spare_faults=None):
     """Return (name, master, {pin: net}) for a small design with two clock domains and 16 chains,
     and spare cells unless spare_faults is None."""
@@ -123,6 +139,7 @@ def write_def(path, width, height, faults=(), spare_faults=None):
 
     # COMPONENTS
     instances, _ = cells("chain_end" in faults, spare_faults)
+    instances += reset_synchronizers(faults)
     places = macro_places(core)
     if "weight_raised" in faults:
         x, y, orient = places["gen_lane_2_u_weight_u_ram"]
@@ -289,7 +306,8 @@ def main():
     write_chains(case("floorplan_good", "scan_chains.txt"))
     write_settings(case("floorplan_good", "settings.tcl"))
 
-    faults = ("pin_side", "pin_layer", "psum_orient", "weight_raised", "no_halo", "chain_end")
+    faults = ("pin_side", "pin_layer", "psum_orient", "weight_raised", "no_halo", "chain_end", "plain_flop",
+              "sync_reset")
     write_def(case("floorplan_bad", "layout.def"), 141.048, 93.69, faults)
     write_chains(case("floorplan_bad", "scan_chains.txt"), faults + ("chain_domain", "chain_gap"))
     write_settings(case("floorplan_bad", "settings.tcl"), "M8")
