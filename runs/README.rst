@@ -238,3 +238,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 56.1% utilization
+   * - ``50-own-check-faults``
+     - chain rule over every flop with a plain-flop fault, DRC plant on 95
+       ECO windows (87 flagged, 8 bars on M2 rails), sign-off DRC draw again
+       63 of 315 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 (63 windows)
+     - -
