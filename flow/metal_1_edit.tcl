@@ -1,0 +1,581 @@
+source flow/settings.tcl
+source flow/helpers.tcl
+
+# DESIGN
+# Release 1.1's finished layout, timed at the slow corner with wires estimated from placement, so that
+# the options below are compared on the same footing.
+set base_dir $::env(BASE_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_libraries {slow}
+read_db $base_dir/6_finish.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set_parasitics
+set block [ord::get_db_block]
+set edits {}
+set new_nets {}
+set taken [dict create]
+
+# QUERIES
+proc inst {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc inputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean_point {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [center $inst] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+proc sequential {inst} {
+    regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]
+}
+
+# Sequential cells that a net reaches through logic.
+proc endpoints {net} {
+    set found {}
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[sequential $inst]} {
+                lappend found [$inst getName]/[[$iterm getMTerm] getName]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# SPARES
+# A spare is free while every input is still on its cluster's tie net.
+proc free_spares {kind} {
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_*_$kind [$inst getName]]} continue
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
+                set free 0
+            }
+        }
+        if {$free} {
+            lappend spares $inst
+        }
+    }
+    return $spares
+}
+
+proc take_spare {kind point} {
+    lassign $point x y
+    set best NULL
+    set best_distance 0
+    foreach inst [free_spares $kind] {
+        if {[dict exists $::taken [$inst getName]]} continue
+        lassign [center $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no free spare $kind"
+    }
+    $best setDoNotTouch 0
+    dict set ::taken [$best getName] 1
+    lappend ::spares_used [list [$best getName] $kind [center $best] $point $best_distance]
+    return $best
+}
+
+# EDITS
+# Each connection is one database command, and each is also written to the edit list, from which
+# the wires are edited.
+proc new_net {name} {
+    lappend ::new_nets $name
+    lappend ::edits "net $name"
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc move_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend ::edits "move [$inst getName]/$pin $old_name [$net getName]"
+}
+
+# Every input of a used spare leaves its tie net, and its output takes a new net.
+proc use_spare {kind point inputs output} {
+    wire_spare [take_spare $kind $point] $inputs $output
+}
+
+proc wire_spare {spare inputs output} {
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $inputs [[$iterm getMTerm] getName]]} {
+            error "no net for [$spare getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    dict for {pin net} $inputs {
+        move_pin $spare $pin $net
+    }
+    set net [new_net $output]
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isOutputSignal]} {
+            move_pin $spare [[$iterm getMTerm] getName] $net
+        }
+    }
+    return $net
+}
+
+proc port_slacks {} {
+    set slacks {}
+    foreach port $::recovered_ports {
+        set path [find_timing_paths -to [get_ports $port] -path_delay max]
+        lappend slacks [format %.1f [get_property $path slack]]
+    }
+    return $slacks
+}
+
+# REGISTER BLOCK
+# The counters' clear is written as do_write & address. Each lane's count logic is held to zero by
+# one net, the keep net, that the next-state gates of bits 0 and 1 and of nearly every other bit take.
+# Bits 0 and 1 then gain the events of the cycle in which the count is read.
+set lanes 4
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set uses [dict create]
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set flop [inst "u_regs.g_sat\[$lane\].count\[$bit\]\$_SDFF_PP0_"]
+        foreach net [lsort -unique [lmap net [inputs [driver [pin_net $flop D]]] {$net getName}]] {
+            if {$bit < 2 || [dict exists $uses $net]} {
+                dict incr uses $net
+            }
+        }
+    }
+    set keep_name ""
+    dict for {name count} $uses {
+        if {$count >= 12 && ($keep_name eq "" || $count > [dict get $uses $keep_name])} {
+            set keep_name $name
+        }
+    }
+    if {$keep_name eq ""} {
+        error "lane $lane: no net holds most count bits"
+    }
+    set keep($lane) [$block findNet $keep_name]
+    set events($lane) [list [pin_net [inst "u_regs.sat_events\[[expr {2 * $lane}]\]\$_SDFF_PP0_"] QN] \
+        [pin_net [inst "u_regs.sat_events\[[expr {2 * $lane + 1}]\]\$_SDFF_PP0_"] QN]]
+    puts "lane $lane: keep $keep_name on [dict get $uses $keep_name] bits, events [lmap net $events($lane) {$net getName}]"
+}
+
+# The write strobe enters the clear logic of every lane through one pin fed from hold_write's
+# inverted output. Fed from the true value instead, that logic clears on a read.
+set hold_write_n [pin_net [inst "u_regs.hold_write\$_DFF_P_"] QN]
+set strobe_pins {}
+foreach iterm [$hold_write_n getITerms] {
+    if {![$iterm isInputSignal] || [sequential [$iterm getInst]]} continue
+    set reached [endpoints [pin_net [$iterm getInst] [lindex [lmap output [[$iterm getInst] getITerms] {expr {[$output isOutputSignal] ? [[$output getMTerm] getName] : [continue]}}] 0]]]
+    set counters [lsearch -all -inline -regexp $reached {^u_regs\.g_sat\\?\[}]
+    if {[llength $counters] && [llength $counters] == [llength $reached]} {
+        lappend strobe_pins $iterm
+    }
+}
+if {[llength $strobe_pins] != 1} {
+    error "found [llength $strobe_pins] strobe pins that reach only the counters"
+}
+set strobe_pin [lindex $strobe_pins 0]
+set strobe_gate [$strobe_pin getInst]
+puts "strobe: [$strobe_gate getName]/[[$strobe_pin getMTerm] getName] on [$hold_write_n getName]"
+
+# CORE RESET
+# Release 1.1 hung its new loads on the core reset's bypass net, far from its root. Each option below
+# takes them off that net with the wire that serves them.
+set recovered_ports {egr_valid ing_smp_ready ing_sec_ready}
+set bypass [pin_net [inst u_core_reset.u_bypass] Y]
+set base_cells [dict create]
+set stream [open $base_dir/eco_base_cells.txt]
+foreach line [split [string trim [read $stream]] \n] {
+    dict set base_cells [lindex $line 0] 1
+}
+close $stream
+set moved_loads {}
+foreach iterm [$bypass getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+        lappend moved_loads $iterm
+    }
+}
+puts "core reset: [llength $moved_loads] loads of release 1.1 on [$bypass getName]"
+
+set stream [open $results_dir/metal_cut_pins.txt w]
+foreach iterm [$bypass getITerms] {
+    set box [$iterm getBBox]
+    puts $stream "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $stream
+set cut_output [exec python3 flow/metal_wires.py cut $base_dir/6_final.def [$bypass getName] \
+    $results_dir/metal_cut_pins.txt {*}[lmap iterm $moved_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] \
+    --tech-lef $tech_lef]
+puts $cut_output
+regexp {cut (\d+) (\d+)} $cut_output -> root_x root_y
+
+# Nets that the bypass net reaches through inverters and buffers, true (0) or inverted (1)
+proc reset_nets {net inverted wanted depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(INV|BUF|HB)} $master]} continue
+        set output [pin_net $inst Y]
+        set next [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        if {$next == $wanted} {
+            lappend found $output
+        }
+        if {$depth > 1} {
+            lappend found {*}[reset_nets $output $next $wanted [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
+proc nearest_pin_distance {net point} {
+    lassign $point x y
+    set best -1
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+set load_point [mean_point [lmap iterm $moved_loads {$iterm getInst}]]
+set candidates [lsort -command {apply {{a b} {
+    expr {[nearest_pin_distance $a $::load_point] < [nearest_pin_distance $b $::load_point] ? -1 : 1}
+}}} [lsort -unique [reset_nets $bypass 0 0 4]]]
+
+# TIMER TRIAL
+# The port paths with each option, the loads moved to a spare buffer at the stub's root or to one of
+# the two nearest existing nets of the reset's polarity, and the worst slack of the whole design.
+proc trial {name target} {
+    foreach iterm $::moved_loads {
+        $iterm disconnect
+        $iterm connect $target
+    }
+    estimate_parasitics -placement
+    set loads [tcl::mathfunc::min {*}[lmap iterm $::moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]
+    set result [list $name [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] [format %.1f $loads]]
+    foreach iterm $::moved_loads {
+        $iterm disconnect
+        $iterm connect $::bypass
+    }
+    return $result
+}
+
+estimate_parasitics -placement
+set results [list [list "release 1.1" [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] \
+    [format %.1f [tcl::mathfunc::min {*}[lmap iterm $moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]]]]
+set buffer [take_spare buf [list $root_x $root_y]]
+set trial_net [odb::dbNet_create $block metal_reset_trial]
+set buffer_tie [pin_net $buffer A]
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $bypass
+[$buffer findITerm Y] connect $trial_net
+lappend results [trial "spare buffer [$buffer getName]" $trial_net]
+foreach net [lrange $candidates 0 1] {
+    lappend results [trial "existing net [$net getName]" $net]
+}
+foreach result $results {
+    lassign $result name ports setup hold loads
+    puts [format "reset option: %-40s ports %s  worst setup %s ps, hold %s ps, moved loads %s ps" $name $ports $setup $hold $loads]
+}
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $buffer_tie
+[$buffer findITerm Y] disconnect
+odb::dbNet_destroy $trial_net
+$buffer setDoNotTouch 1
+set ::spares_used {}
+set ::taken [dict create]
+
+# The option with the best of the three ports' least slack is taken. Within 1 ps of it, the one that
+# leaves the moved loads the most slack is taken.
+set best ""
+foreach result [lrange $results 1 end] {
+    set least [tcl::mathfunc::min {*}[lindex $result 1]]
+    if {$best eq "" || $least > $best_slack + 1.0
+        || ($least > $best_slack - 1.0 && [lindex $result 4] > [lindex $best 4])} {
+        set best $result
+        set best_slack $least
+    }
+}
+foreach port $recovered_ports {
+    report_checks -to [get_ports $port] -path_delay max -fields {slew cap fanout} -digits 1 >> $results_dir/metal_1_edit.ports.rpt
+}
+puts "reset option taken: [lindex $best 0]"
+if {[info exists ::env(METAL_RESET)]} {
+    switch $::env(METAL_RESET) {
+        none { set best [list none] }
+        existing { set best [lindex $results end] }
+    }
+    puts "reset option forced: [lindex $best 0]"
+}
+
+# RESET EDIT
+set loads [lmap iterm $moved_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+if {[lindex $best 0] eq "none"} {
+    set reset $bypass
+} elseif {[string match "spare buffer*" [lindex $best 0]]} {
+    set reset [new_net metal_core_reset]
+    lappend edits "split [$bypass getName] metal_core_reset $loads"
+    foreach iterm $moved_loads {
+        $iterm disconnect
+        $iterm connect $reset
+    }
+    set buffer [take_spare buf [list $root_x $root_y]]
+    move_pin $buffer A $bypass
+    move_pin $buffer Y $reset
+} else {
+    set reset [$block findNet [lindex [lindex $best 0] end]]
+    lappend edits "split [$bypass getName] [$reset getName] $loads"
+    foreach iterm $moved_loads {
+        $iterm disconnect
+        $iterm connect $reset
+    }
+}
+
+# READ STROBE
+set hold_write [use_spare inv [center $strobe_gate] [dict create A $hold_write_n] metal_hold_write]
+move_pin $strobe_gate [[$strobe_pin getMTerm] getName] $hold_write
+
+# EVENT COPIES
+# The event registers start the counters' longest paths, so the new gates read a copy of each event:
+# the output of a buffer that already hangs on it, or else a spare buffer that takes over the scan
+# input that the event drives, with that branch of its wire, cut where the branch leaves. Where no
+# M2 to M5 segment parts that branch, the event is read directly, and the both-events gate reads the
+# other copy, so that the event net gains one load.
+proc event_copy {net} {
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(HB|BUF)} $master]} {
+            return [pin_net [$iterm getInst] Y]
+        }
+    }
+    set scan_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+    if {[llength $scan_loads] != 1} {
+        error "[$net getName] has no buffer and [llength $scan_loads] scan loads"
+    }
+    set scan_load [lindex $scan_loads 0]
+    set stream [open $::results_dir/metal_cut_pins.txt w]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        puts $stream "[pin_name $iterm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    close $stream
+    if {[catch {exec python3 flow/metal_wires.py cut $::base_dir/6_final.def [$net getName] \
+            $::results_dir/metal_cut_pins.txt [pin_name $scan_load] --tech-lef $::tech_lef} cut_output]} {
+        puts "events: [$net getName] is read directly, since $cut_output"
+        return $net
+    }
+    regexp {cut (\d+) (\d+)} $cut_output -> x y
+    set copy [new_net metal_[$net getName]_copy]
+    lappend ::edits "split [$net getName] [$copy getName] [pin_name $scan_load]"
+    $scan_load disconnect
+    $scan_load connect $copy
+    set buffer [take_spare buf [list $x $y]]
+    move_pin $buffer A $net
+    move_pin $buffer Y $copy
+    return $copy
+}
+
+# COUNT LOGIC
+# A read with events ORs the events into bits 0 and 1 behind their next-state gates, which the keep
+# net holds low on a read. The OR gate is taken nearest each flop, and the read term from the keep
+# net with the reset released, so the keep net gains one load in each lane.
+set inverted_resets [lsort -unique [reset_nets $bypass 0 1 5]]
+set true_resets [lsort -unique [concat [list $reset] [reset_nets $bypass 0 0 5]]]
+estimate_parasitics -placement
+
+proc nearest_net {nets point} {
+    set ::point $point
+    lindex [lsort -command {apply {{a b} {
+        expr {[nearest_pin_distance $a $::point] < [nearest_pin_distance $b $::point] ? -1 : 1}
+    }}} $nets] 0
+}
+
+proc net_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [sta::find_pin [pin_name $iterm]] slack_max]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# An OR of a net with the AND of two others: an AO22 with its A pair on the first net, or an AOI22
+# with the inverter of its cluster, whichever is nearest.
+proc use_or_gate {point first second third output kinds} {
+    lassign $point x y
+    set best {}
+    set best_distance 0
+    foreach kind $kinds {
+        foreach inst [free_spares $kind] {
+            if {[dict exists $::taken [$inst getName]]} continue
+            set cells [list $inst]
+            if {$kind ne "mux2"} {
+                set inverter [[ord::get_db_block] findInst [regsub "${kind}\$" [$inst getName] inv]]
+                if {$inverter eq "NULL" || [dict exists $::taken [$inverter getName]] || $inverter ni [free_spares inv]} continue
+                lappend cells $inverter
+            }
+            lassign [center $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {![llength $best] || $distance < $best_distance} {
+                set best $cells
+                set best_distance $distance
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no free spare for an OR gate"
+    }
+    foreach inst $best {
+        $inst setDoNotTouch 0
+        dict set ::taken [$inst getName] 1
+        lappend ::spares_used [list [$inst getName] [lindex [split [$inst getName] _] end] [center $inst] $point $best_distance]
+    }
+    lassign $best gate inverter
+    set inputs [dict create A1 $first A2 $first B1 $second B2 $third]
+    if {$inverter eq ""} {
+        return [wire_spare $gate $inputs $output]
+    }
+    set inverted [wire_spare $gate $inputs ${output}_n]
+    return [wire_spare $inverter [dict create A $inverted] $output]
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set bits [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
+    set lane_point [mean_point $bits]
+    # Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by
+    # that heavily loaded inverter, so the read term is taken from it.
+    set keep_driver [driver $keep($lane)]
+    if {[string match INV* [[$keep_driver getMaster] getName]]} {
+        set reset_high [nearest_net $true_resets [center $keep_driver]]
+        set take_n [use_spare nand2 [center $keep_driver] [dict create A [pin_net $keep_driver A] B $reset_high] metal_sat${lane}_take_n]
+        set take [use_spare inv $lane_point [dict create A $take_n] metal_sat${lane}_take]
+    } else {
+        set take_gate [take_spare nor2 $lane_point]
+        set reset_low [nearest_net $inverted_resets [center $take_gate]]
+        set take [wire_spare $take_gate [dict create A $keep($lane) B $reset_low] metal_sat${lane}_take]
+    }
+
+    lassign $events($lane) first second
+    set first_copy [event_copy $first]
+    set second_copy [event_copy $second]
+    if {$first_copy eq $first} {
+        lassign [list $second_copy $first_copy] first_copy second_copy
+    }
+    set sum [use_spare xor2 $lane_point [dict create A $first_copy B $second_copy] metal_sat${lane}_sum]
+    set both [use_spare nor2 $lane_point [dict create A $first_copy B $sum] metal_sat${lane}_both]
+
+    foreach flop $bits added [list $sum $both] bit {0 1} {
+        set old [pin_net $flop D]
+        set next [use_or_gate [center $flop] $old $take $added metal_sat${lane}_next$bit {mux2 aoi22}]
+        move_pin $flop D $next
+    }
+}
+
+# RECORD
+set stream [open $results_dir/metal_edits.txt w]
+puts $stream [join $edits \n]
+close $stream
+set edited [dict create]
+foreach edit $edits {
+    foreach word [lrange $edit 1 end] {
+        if {[$block findNet $word] ne "NULL"} {
+            dict set edited $word 1
+        }
+    }
+}
+set stream [open $results_dir/metal_pins.txt w]
+foreach name [dict keys $edited] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [$iterm getBBox]
+        puts $stream "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
+close $stream
+set stream [open $results_dir/metal_spares.txt w]
+set units [$block getDbUnitsPerMicron]
+foreach entry $spares_used {
+    lassign $entry name kind place point distance
+    puts $stream [format "used %s %s %.2f %.2f %.2f" $name $kind [expr {[lindex $place 0] / double($units)}] \
+        [expr {[lindex $place 1] / double($units)}] [expr {$distance / double($units)}]]
+}
+foreach kind {inv buf nand2 nor2 aoi22 oai22 xor2 mux2 flop} {
+    puts $stream "left $kind [llength [free_spares $kind]]"
+}
+close $stream
+puts "edits: [llength $edits], nets edited [dict size $edited], spares used [llength $spares_used]"
+write_verilog $results_dir/metal_1_edit.v
+
+estimate_parasitics -placement
+puts "after the edit: ports [port_slacks], worst setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $results_dir/metal_1_edit.rpt
