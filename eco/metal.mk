@@ -73,11 +73,11 @@ $(METAL_PNR_DIR)/metal_3_finish.odb: $(METAL_PNR_DIR)/metal_splice.def
 	$(call metal_stage,metal_3_finish)
 
 # The finished layout stands under the base's file names, with the chains and spares of release 1.1.
-metal: $(METAL_PNR_DIR)/6_final.gds $(METAL_PNR_DIR)/6_final.v $(METAL_PNR_DIR)/layers.txt
+metal: $(METAL_SYNTH_DIR)/bsc.v $(METAL_PNR_DIR)/6_final.gds $(METAL_PNR_DIR)/6_final.v $(METAL_PNR_DIR)/layers.txt
 
 $(METAL_PNR_DIR)/6_finish.odb: $(METAL_PNR_DIR)/metal_3_finish.odb
 	for kind in odb def v spef; do cp $(METAL_PNR_DIR)/metal_3_finish.$$kind $(METAL_PNR_DIR)/6_finish.$$kind; done
-	cp $(ECO_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/spares.txt $(ECO_PNR_DIR)/eco_base_cells.txt $(METAL_PNR_DIR)/
+	cp -p $(ECO_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/spares.txt $(ECO_PNR_DIR)/eco_base_cells.txt $(METAL_PNR_DIR)/
 
 $(METAL_PNR_DIR)/6_finish.def $(METAL_PNR_DIR)/6_finish.v $(METAL_PNR_DIR)/6_finish.spef: $(METAL_PNR_DIR)/6_finish.odb ;
 
@@ -94,3 +94,4 @@ $(METAL_PNR_DIR)/6_final.gds: $(METAL_PNR_DIR)/6_final.def flow/gds_merge.py
 $(METAL_PNR_DIR)/layers.txt: $(METAL_PNR_DIR)/6_final.def
 	python3 flow/metal_wires.py compare $(ECO_PNR_DIR)/6_final.def $< > $@ || { cat $@; exit 1; }
 	cat $@
+include eco/metal_checks.mk

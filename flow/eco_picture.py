@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of the ECO layout: base cells grey, new cells red, spare cells blue."""
+"""Placement picture of an ECO layout: base cells grey, new or used spare cells red, free spares blue."""
 import argparse
 import re
 import struct
@@ -51,7 +51,7 @@ def write_png(path, width, height, pixels):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("changes", help="the ECO record: lines 'added NAME'")
+    parser.add_argument("changes", help="the ECO record: lines 'added NAME' or 'used NAME'")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--macro-size", nargs=3, action="append", default=[],
@@ -59,7 +59,7 @@ def main():
     args = parser.parse_args()
 
     units, die, cells = read_def(args.def_file)
-    added = {line.split()[1] for line in open(args.changes) if line.startswith("added ")}
+    added = {line.split()[1] for line in open(args.changes) if line.startswith(("added ", "used "))}
     sizes = {master: (float(width), float(height)) for master, width, height in args.macro_size}
     scale = args.width / (die[2] - die[0])
     width = args.width
@@ -82,10 +82,10 @@ def main():
             box(x, y, x + sizes[master][0] * units, y + sizes[master][1] * units, MACRO)
         elif re.match(r"(FILLER|DECAP|TAPCELL)", master):
             continue
-        elif name.startswith("spare_"):
-            layers["spare"].append((x, y))
         elif name in added:
             layers["new"].append((x, y))
+        elif name.startswith("spare_"):
+            layers["spare"].append((x, y))
         else:
             layers["base"].append((x, y))
     # A cell is drawn as a dot; marked cells are drawn larger and last, so they stay visible.
