@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of an ECO layout: base cells grey, new or used spare cells red, free spares blue."""
+"""Placement picture of an ECO layout: base cells grey, new cells and used spares red, free spares blue."""
 import argparse
 import re
 import struct
@@ -59,7 +59,8 @@ def main():
     args = parser.parse_args()
 
     units, die, cells = read_def(args.def_file)
-    added = {line.split()[1] for line in open(args.changes) if line.startswith(("added ", "used "))}
+    added = {line.split()[1] for line in open(args.changes) if line.startswith("added ")}
+    used = {line.split()[1] for line in open(args.changes) if line.startswith("used ")}
     sizes = {master: (float(width), float(height)) for master, width, height in args.macro_size}
     scale = args.width / (die[2] - die[0])
     width = args.width
@@ -82,14 +83,16 @@ def main():
             box(x, y, x + sizes[master][0] * units, y + sizes[master][1] * units, MACRO)
         elif re.match(r"(FILLER|DECAP|TAPCELL)", master):
             continue
-        elif name in added:
+        elif name in used:
             layers["new"].append((x, y))
         elif name.startswith("spare_"):
             layers["spare"].append((x, y))
+        elif name in added:
+            layers["new"].append((x, y))
         else:
             layers["base"].append((x, y))
     # A cell is drawn as a dot; marked cells are drawn larger and last, so they stay visible.
-    for kind, colour, size in (("base", BASE, 0.3), ("new", NEW, 1.2), ("spare", SPARE, 1.8)):
+    for kind, colour, size in (("base", BASE, 0.3), ("spare", SPARE, 1.8), ("new", NEW, 2.4)):
         for x, y in layers[kind]:
             box(x, y, x + size * units, y + size * units, colour)
     for edge in ((die[0], die[1], die[2], die[1] + units * 0.4), (die[0], die[3] - units * 0.4, die[2], die[3]),
