@@ -634,11 +634,72 @@ def cut(args):
         print(f"cut {x} {y}")
 
 
+# JOINS
+# The database joins the paths of a net only where a path starts on a point of another. A new
+# piece that runs along an old segment, or ends or lands a via inside one, is left floating and
+# the net extracts in parts, so such pieces are trimmed and the old segments split at the joins.
+def span(element):
+    (x1, y1), (x2, y2) = element.points
+    if x1 == x2:
+        return "v", x1, min(y1, y2), max(y1, y2)
+    if y1 == y2:
+        return "h", y1, min(x1, x2), max(x1, x2)
+    return None
+
+
+def segment(layer, kind, fixed, low, high, taper):
+    points = [(fixed, low), (fixed, high)] if kind == "v" else [(low, fixed), (high, fixed)]
+    return Element("seg", layer, points, taper=taper)
+
+
+def trim(piece, olds):
+    """Parts of a new segment that no old segment of its layer and line already covers."""
+    shape = span(piece)
+    if shape is None:
+        return [piece]
+    kind, fixed, low, high = shape
+    parts = [(low, high)]
+    for old in olds:
+        other = span(old) if old.kind == "seg" and old.layer == piece.layer and old.taper == piece.taper else None
+        if not other or other[0] != kind or other[1] != fixed:
+            continue
+        parts = [part for start, end in parts
+                 for part in ((start, min(end, other[2])), (max(start, other[3]), end)) if part[1] > part[0]]
+    if parts == [(low, high)]:
+        return [piece]
+    return [segment(piece.layer, kind, fixed, start, end, piece.taper) for start, end in parts]
+
+
+def split_at_joins(elements):
+    points = defaultdict(set)
+    for element in elements:
+        if element.kind == "seg":
+            for point in element.points:
+                points[element.layer].add(point)
+        elif element.kind == "via":
+            for layer in via_layers(element.via):
+                points[layer].add(element.points[0])
+    result, splits = [], 0
+    for element in elements:
+        shape = span(element) if element.kind == "seg" and element.layer in EDITABLE_LAYERS else None
+        if shape is None:
+            result.append(element)
+            continue
+        kind, fixed, low, high = shape
+        cuts = sorted({(x if kind == "h" else y) for x, y in points[element.layer]
+                       if (y if kind == "h" else x) == fixed and low < (x if kind == "h" else y) < high})
+        bounds = [low] + cuts + [high]
+        result += [segment(element.layer, kind, fixed, start, end, element.taper)
+                   for start, end in zip(bounds, bounds[1:])]
+        splits += len(cuts)
+    return result, splits
+
+
 def splice(args):
     design = Def(args.def_in)
     routed = Def(args.routed)
     plan = json.load(open(args.plan))
-    added = 0
+    added = trimmed = splits = 0
     for name in plan["route"]:
         pieces = routed.nets[name].parse()
         if not pieces:
@@ -647,12 +708,19 @@ def splice(args):
             if not element.editable():
                 raise SystemExit(f"net {name}: the router used {element.layers()}")
         net = design.nets[name]
-        net.parse()
-        net.elements.extend(pieces)
+        olds = net.parse()
+        kept = []
+        for piece in pieces:
+            parts = trim(piece, olds) if piece.kind == "seg" else [piece]
+            trimmed += len(parts) != 1 or parts[0] is not piece
+            kept += parts
+        net.elements, count = split_at_joins(olds + kept)
         net.changed = True
-        added += len(pieces)
+        added += len(kept)
+        splits += count
     design.write(args.def_out)
-    print(f"spliced {added} shapes into {len(plan['route'])} nets")
+    print(f"spliced {added} shapes into {len(plan['route'])} nets, {trimmed} trimmed where they ran along "
+          f"old wire, old and new segments split at {splits} joins")
 
 
 def compare(args):
