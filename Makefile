@@ -146,12 +146,15 @@ signoff-fast:
 ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Release 1.0's layout and then release 1.1's ECO on it, each with its own checks and its sign-off run.
-signoff: finish views eco
+# Release 1.0's layout, release 1.1's ECO on it and release 1.2's metal ECO on that, each with its own
+# checks and its sign-off run.
+signoff: finish eco metal views
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
 	$(MAKE) eco-own-checks eco-check-views eco-check-sdc eco-check-abstract check-eco-frozen
 	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
+	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
+	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
 
 # CLOSURE REPORTS
 # The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout
@@ -224,7 +227,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff
+ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff
 
 FORCE:
 
