@@ -1,23 +1,25 @@
-# The miter of the original (gold_window.sv) and the patched (gate_window.sv) bsc_window, each
-# with its clock gates rewritten as enables by tests/formal/gate_to_enable.py, as an AIGER model
-# on the one clock. Every input, rst_n and test_enable included, is free in every cycle.
+# The miter of the original (gold.sv) and the patched (gate.sv) module, each with its clock gates
+# rewritten as enables by tests/formal/gate_to_enable.py, as an AIGER model on one clock. Every
+# input, rst_n and test_enable included, is free in every cycle. Parameters keep their defaults.
+# A module with two clocks is taken with both ticking together, so the proof covers that phase
+# relation only.
 
 # ORIGINAL
-read_slang --top gold_window -G LANES=4 gold_window.sv
-hierarchy -top gold_window
+read_slang --top gold gold.sv
+hierarchy -top gold
 proc
+flatten
 memory
 opt_clean
-rename gold_window gold
 design -stash gold
 
 # PATCHED
-read_slang --top gate_window -G LANES=4 gate_window.sv
-hierarchy -top gate_window
+read_slang --top gate gate.sv
+hierarchy -top gate
 proc
+flatten
 memory
 opt_clean
-rename gate_window gate
 design -stash gate
 
 # MITER
