@@ -276,8 +276,8 @@ set cut_output [exec python3 flow/metal_wires.py cut $base_dir/6_final.def [$byp
 puts $cut_output
 regexp {cut (\d+) (\d+)} $cut_output -> root_x root_y
 
-# Nets that the bypass net reaches through inverters and buffers, true (0) or inverted (1)
-proc reset_nets {net inverted wanted depth} {
+# Nets that a net reaches through inverters and buffers, true (0) or inverted (1)
+proc buffered_nets {net inverted wanted depth} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -289,7 +289,7 @@ proc reset_nets {net inverted wanted depth} {
             lappend found $output
         }
         if {$depth > 1} {
-            lappend found {*}[reset_nets $output $next $wanted [expr {$depth - 1}]]
+            lappend found {*}[buffered_nets $output $next $wanted [expr {$depth - 1}]]
         }
     }
     return $found
@@ -311,19 +311,21 @@ proc nearest_pin_distance {net point} {
 set load_point [mean_point [lmap iterm $moved_loads {$iterm getInst}]]
 set candidates [lsort -command {apply {{a b} {
     expr {[nearest_pin_distance $a $::load_point] < [nearest_pin_distance $b $::load_point] ? -1 : 1}
-}}} [lsort -unique [reset_nets $bypass 0 0 4]]]
+}}} [lsort -unique [buffered_nets $bypass 0 0 4]]]
 
 # TIMER TRIAL
-# The port paths with each option, the loads moved to a spare buffer at the stub's root or to one of
-# the two nearest existing nets of the reset's polarity, and the worst slack of the whole design.
-proc trial {name target} {
-    foreach iterm $::moved_loads {
+# The port paths with each option, the worst slack of the whole design and the least slack of the
+# moved loads. The options: every load behind the spare buffer nearest the stub's root, the same with
+# the loads of least slack behind a second buffer of their own there, or every load on one of the two
+# nearest existing nets of the reset's polarity.
+proc trial {name targets} {
+    foreach iterm $::moved_loads target $targets {
         $iterm disconnect
         $iterm connect $target
     }
     estimate_parasitics -placement
-    set loads [tcl::mathfunc::min {*}[lmap iterm $::moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]
-    set result [list $name [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] [format %.1f $loads]]
+    set result [list $name [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] \
+        [format %.1f [load_slack]]]
     foreach iterm $::moved_loads {
         $iterm disconnect
         $iterm connect $::bypass
@@ -331,28 +333,54 @@ proc trial {name target} {
     return $result
 }
 
+proc load_slack {} {
+    tcl::mathfunc::min {*}[lmap iterm $::moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]
+}
+
+# The loads within 100 ps of the least slack on the bypass net lead to the counters' reset. Behind the
+# buffer that drives the whole stub they see its slow edge, so the second buffer serves them alone.
 estimate_parasitics -placement
+set least [load_slack]
+set first_loads {}
+foreach iterm $moved_loads {
+    if {[get_property [sta::find_pin [pin_name $iterm]] slack_max] < $least + 100.0} {
+        lappend first_loads $iterm
+    }
+}
+puts "core reset: loads of least slack [lmap iterm $first_loads {pin_name $iterm}]"
 set results [list [list "release 1.1" [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] \
-    [format %.1f [tcl::mathfunc::min {*}[lmap iterm $moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]]]]
-set buffer [take_spare buf [list $root_x $root_y]]
-set trial_net [odb::dbNet_create $block metal_reset_trial]
-set buffer_tie [pin_net $buffer A]
-[$buffer findITerm A] disconnect
-[$buffer findITerm A] connect $bypass
-[$buffer findITerm Y] connect $trial_net
-lappend results [trial "spare buffer [$buffer getName]" $trial_net]
+    [format %.1f $least]]]
+
+set trial_nets {}
+set buffers {}
+foreach name {metal_reset_trial metal_reset_trial_first} {
+    set buffer [take_spare buf [list $root_x $root_y]]
+    set net [odb::dbNet_create $block $name]
+    dict set buffer_ties [$buffer getName] [pin_net $buffer A]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $bypass
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+    lappend trial_nets $net
+}
+lassign $trial_nets trial_net trial_first
+lappend results [trial "spare buffer [[lindex $buffers 0] getName]" [lmap iterm $moved_loads {set trial_net}]]
+lappend results [trial "spare buffers [lmap buffer $buffers {$buffer getName}]" \
+    [lmap iterm $moved_loads {expr {$iterm in $first_loads ? $trial_first : $trial_net}}]]
 foreach net [lrange $candidates 0 1] {
-    lappend results [trial "existing net [$net getName]" $net]
+    lappend results [trial "existing net [$net getName]" [lmap iterm $moved_loads {set net}]]
 }
 foreach result $results {
     lassign $result name ports setup hold loads
-    puts [format "reset option: %-40s ports %s  worst setup %s ps, hold %s ps, moved loads %s ps" $name $ports $setup $hold $loads]
+    puts [format "reset option: %-48s ports %s  worst setup %s ps, hold %s ps, moved loads %s ps" $name $ports $setup $hold $loads]
 }
-[$buffer findITerm A] disconnect
-[$buffer findITerm A] connect $buffer_tie
-[$buffer findITerm Y] disconnect
-odb::dbNet_destroy $trial_net
-$buffer setDoNotTouch 1
+foreach buffer $buffers net $trial_nets {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [dict get $buffer_ties [$buffer getName]]
+    [$buffer findITerm Y] disconnect
+    odb::dbNet_destroy $net
+    $buffer setDoNotTouch 1
+}
 set ::spares_used {}
 set ::taken [dict create]
 
@@ -374,13 +402,17 @@ puts "reset option taken: [lindex $best 0]"
 if {[info exists ::env(METAL_RESET)]} {
     switch $::env(METAL_RESET) {
         none { set best [list none] }
+        buffer { set best [lindex $results 1] }
         existing { set best [lindex $results end] }
     }
     puts "reset option forced: [lindex $best 0]"
 }
 
 # RESET EDIT
-set loads [lmap iterm $moved_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+# With two buffers the whole stub leaves the bypass net first, and then the loads of least slack
+# leave the stub with the part of its wire that serves only them.
+set loads [lmap iterm $moved_loads {pin_name $iterm}]
+set reset_nets {}
 if {[lindex $best 0] eq "none"} {
     set reset $bypass
 } elseif {[string match "spare buffer*" [lindex $best 0]]} {
@@ -393,6 +425,18 @@ if {[lindex $best 0] eq "none"} {
     set buffer [take_spare buf [list $root_x $root_y]]
     move_pin $buffer A $bypass
     move_pin $buffer Y $reset
+    if {[string match "spare buffers*" [lindex $best 0]]} {
+        set reset_first [new_net metal_core_reset_first]
+        lappend edits "split metal_core_reset metal_core_reset_first [lmap iterm $first_loads {pin_name $iterm}]"
+        foreach iterm $first_loads {
+            $iterm disconnect
+            $iterm connect $reset_first
+        }
+        set buffer [take_spare buf [list $root_x $root_y]]
+        move_pin $buffer A $bypass
+        move_pin $buffer Y $reset_first
+        lappend reset_nets $reset_first
+    }
 } else {
     set reset [$block findNet [lindex [lindex $best 0] end]]
     lappend edits "split [$bypass getName] [$reset getName] $loads"
@@ -401,6 +445,7 @@ if {[lindex $best 0] eq "none"} {
         $iterm connect $reset
     }
 }
+lappend reset_nets $reset
 
 # READ STROBE
 set hold_write [use_spare inv [center $strobe_gate] [dict create A $hold_write_n] metal_hold_write]
@@ -447,11 +492,12 @@ proc event_copy {net} {
 }
 
 # COUNT LOGIC
-# A read with events ORs the events into bits 0 and 1 behind their next-state gates, which the keep
-# net holds low on a read. The OR gate is taken nearest each flop, and the read term from the keep
-# net with the reset released, so the keep net gains one load in each lane.
-set inverted_resets [lsort -unique [reset_nets $bypass 0 1 5]]
-set true_resets [lsort -unique [concat [list $reset] [reset_nets $bypass 0 0 5]]]
+# A read loads bits 0 and 1 through their flops' scan inputs. The scan enable becomes scan_en or the
+# read with the reset released, and while scan_en is low the scan input takes the sum or the carry of
+# the cycle's two events. The next-state gates of every bit stay as release 1.1 has them, with the keep
+# net low on a read, so that the longest paths of the counters gain no gate.
+set inverted_resets [lsort -unique [buffered_nets $bypass 0 1 5]]
+set true_resets [lsort -unique [concat $reset_nets [buffered_nets $bypass 0 0 5]]]
 estimate_parasitics -placement
 
 proc nearest_net {nets point} {
@@ -461,71 +507,39 @@ proc nearest_net {nets point} {
     }}} $nets] 0
 }
 
-proc net_slack {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_property [sta::find_pin [pin_name $iterm]] slack_max]
-        }
-    }
-    error "[$net getName] has no driver"
-}
-
-# An OR of a net with the AND of two others: an AO22 with its A pair on the first net, or an AOI22
-# with the inverter of its cluster, whichever is nearest.
-proc use_or_gate {point first second third output kinds} {
-    lassign $point x y
-    set best {}
-    set best_distance 0
-    foreach kind $kinds {
-        foreach inst [free_spares $kind] {
-            if {[dict exists $::taken [$inst getName]]} continue
-            set cells [list $inst]
-            if {$kind ne "mux2"} {
-                set inverter [[ord::get_db_block] findInst [regsub "${kind}\$" [$inst getName] inv]]
-                if {$inverter eq "NULL" || [dict exists $::taken [$inverter getName]] || $inverter ni [free_spares inv]} continue
-                lappend cells $inverter
-            }
-            lassign [center $inst] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {![llength $best] || $distance < $best_distance} {
-                set best $cells
-                set best_distance $distance
-            }
-        }
-    }
-    if {![llength $best]} {
-        error "no free spare for an OR gate"
-    }
-    foreach inst $best {
-        $inst setDoNotTouch 0
-        dict set ::taken [$inst getName] 1
-        lappend ::spares_used [list [$inst getName] [lindex [split [$inst getName] _] end] [center $inst] $point $best_distance]
-    }
-    lassign $best gate inverter
-    set inputs [dict create A1 $first A2 $first B1 $second B2 $third]
-    if {$inverter eq ""} {
-        return [wire_spare $gate $inputs $output]
-    }
-    set inverted [wire_spare $gate $inputs ${output}_n]
-    return [wire_spare $inverter [dict create A $inverted] $output]
-}
-
+# Read select
+# In operation scan_en is timed like any input, and its tree ends at the scan enables late in the
+# cycle. The new gates take it from the nets of the tree within five stages of the port nearest the
+# counters, both true and inverted.
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set bits [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
-    set lane_point [mean_point $bits]
-    # Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by
-    # that heavily loaded inverter, so the read term is taken from it.
+    set bits($lane) [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
+}
+set scan_port [$block findNet scan_en]
+set lane_point [mean_point [concat {*}[lmap lane [array names bits] {set bits($lane)}]]]
+set shift [nearest_net [lsort -unique [buffered_nets $scan_port 0 0 5]] $lane_point]
+set shift_n [nearest_net [lsort -unique [buffered_nets $scan_port 0 1 5]] $lane_point]
+puts "scan enable: [$shift getName] and [$shift_n getName] inverted"
+
+# Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by that
+# heavily loaded inverter, so the read is taken from it.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_point [mean_point $bits($lane)]
     set keep_driver [driver $keep($lane)]
     if {[string match INV* [[$keep_driver getMaster] getName]]} {
         set reset_high [nearest_net $true_resets [center $keep_driver]]
         set take_n [use_spare nand2 [center $keep_driver] [dict create A [pin_net $keep_driver A] B $reset_high] metal_sat${lane}_take_n]
-        set take [use_spare inv $lane_point [dict create A $take_n] metal_sat${lane}_take]
+        set select($lane) [use_spare nand2 $lane_point [dict create A $take_n B $shift_n] metal_sat${lane}_select]
     } else {
-        set take_gate [take_spare nor2 $lane_point]
-        set reset_low [nearest_net $inverted_resets [center $take_gate]]
-        set take [wire_spare $take_gate [dict create A $keep($lane) B $reset_low] metal_sat${lane}_take]
+        set gate [take_spare oai22 $lane_point]
+        set reset_low [nearest_net $inverted_resets [center $gate]]
+        set select($lane) [wire_spare $gate [dict create A1 $shift_n A2 $shift_n B1 $keep($lane) B2 $reset_low] \
+            metal_sat${lane}_select]
     }
+}
 
+# Scan inputs
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_point [mean_point $bits($lane)]
     lassign $events($lane) first second
     set first_copy [event_copy $first]
     set second_copy [event_copy $second]
@@ -535,10 +549,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set sum [use_spare xor2 $lane_point [dict create A $first_copy B $second_copy] metal_sat${lane}_sum]
     set both [use_spare nor2 $lane_point [dict create A $first_copy B $sum] metal_sat${lane}_both]
 
-    foreach flop $bits added [list $sum $both] bit {0 1} {
-        set old [pin_net $flop D]
-        set next [use_or_gate [center $flop] $old $take $added metal_sat${lane}_next$bit {mux2 aoi22}]
-        move_pin $flop D $next
+    foreach flop $bits($lane) added [list $sum $both] bit {0 1} {
+        set inputs [dict create A1 $shift A2 [pin_net $flop SI] B1 $shift_n B2 $added]
+        set scan_input [use_spare mux2 [center $flop] $inputs metal_sat${lane}_scan$bit]
+        move_pin $flop SI $scan_input
+        move_pin $flop SE $select($lane)
     }
 }
 
