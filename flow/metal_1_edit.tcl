@@ -122,14 +122,20 @@ proc free_spares {kind} {
     return $spares
 }
 
-proc take_spare {kind point} {
+# The spare nearest a point, or with the least sum of distances to the nearest pin of each of some
+# nets, so that the wires that those nets gain stay short.
+proc take_spare {kind point {nets {}}} {
     lassign $point x y
     set best NULL
     set best_distance 0
     foreach inst [free_spares $kind] {
         if {[dict exists $::taken [$inst getName]]} continue
         lassign [center $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {[llength $nets]} {
+            set distance [tcl::mathop::+ {*}[lmap net $nets {nearest_pin_distance $net [list $sx $sy]}]]
+        } else {
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        }
         if {$best eq "NULL" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -411,7 +417,7 @@ if {[info exists ::env(METAL_RESET)]} {
 # RESET EDIT
 # With two buffers the whole stub leaves the bypass net first, and then the loads of least slack
 # leave the stub with the part of its wire that serves only them.
-set loads [lmap iterm $moved_loads {pin_name $iterm}]
+set loads [join [lmap iterm $moved_loads {pin_name $iterm}]]
 set reset_nets {}
 if {[lindex $best 0] eq "none"} {
     set reset $bypass
@@ -427,7 +433,7 @@ if {[lindex $best 0] eq "none"} {
     move_pin $buffer Y $reset
     if {[string match "spare buffers*" [lindex $best 0]]} {
         set reset_first [new_net metal_core_reset_first]
-        lappend edits "split metal_core_reset metal_core_reset_first [lmap iterm $first_loads {pin_name $iterm}]"
+        lappend edits "split metal_core_reset metal_core_reset_first [join [lmap iterm $first_loads {pin_name $iterm}]]"
         foreach iterm $first_loads {
             $iterm disconnect
             $iterm connect $reset_first
@@ -451,46 +457,6 @@ lappend reset_nets $reset
 set hold_write [use_spare inv [center $strobe_gate] [dict create A $hold_write_n] metal_hold_write]
 move_pin $strobe_gate [[$strobe_pin getMTerm] getName] $hold_write
 
-# EVENT COPIES
-# The event registers start the counters' longest paths, so the new gates read a copy of each event:
-# the output of a buffer that already hangs on it, or else a spare buffer that takes over the scan
-# input that the event drives, with that branch of its wire, cut where the branch leaves. Where no
-# M2 to M5 segment parts that branch, the event is read directly, and the both-events gate reads the
-# other copy, so that the event net gains one load.
-proc event_copy {net} {
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(HB|BUF)} $master]} {
-            return [pin_net [$iterm getInst] Y]
-        }
-    }
-    set scan_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
-    if {[llength $scan_loads] != 1} {
-        error "[$net getName] has no buffer and [llength $scan_loads] scan loads"
-    }
-    set scan_load [lindex $scan_loads 0]
-    set stream [open $::results_dir/metal_cut_pins.txt w]
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        puts $stream "[pin_name $iterm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-    close $stream
-    if {[catch {exec python3 flow/metal_wires.py cut $::base_dir/6_final.def [$net getName] \
-            $::results_dir/metal_cut_pins.txt [pin_name $scan_load] --tech-lef $::tech_lef} cut_output]} {
-        puts "events: [$net getName] is read directly, since $cut_output"
-        return $net
-    }
-    regexp {cut (\d+) (\d+)} $cut_output -> x y
-    set copy [new_net metal_[$net getName]_copy]
-    lappend ::edits "split [$net getName] [$copy getName] [pin_name $scan_load]"
-    $scan_load disconnect
-    $scan_load connect $copy
-    set buffer [take_spare buf [list $x $y]]
-    move_pin $buffer A $net
-    move_pin $buffer Y $copy
-    return $copy
-}
-
 # COUNT LOGIC
 # A read loads bits 0 and 1 through their flops' scan inputs. The scan enable becomes scan_en or the
 # read with the reset released, and while scan_en is low the scan input takes the sum or the carry of
@@ -507,19 +473,145 @@ proc nearest_net {nets point} {
     }}} $nets] 0
 }
 
-# Read select
-# In operation scan_en is timed like any input, and its tree ends at the scan enables late in the
-# cycle. The new gates take it from the nets of the tree within five stages of the port nearest the
-# counters, both true and inverted.
+proc net_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [sta::find_pin [pin_name $iterm]] slack_max]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# A 2:1 multiplexer: the nearest AO22, or an AOI22 with the inverter of its cluster.
+proc use_mux {point inputs output} {
+    lassign $point x y
+    set best {}
+    set best_distance 0
+    foreach kind {mux2 aoi22} {
+        foreach inst [free_spares $kind] {
+            if {[dict exists $::taken [$inst getName]]} continue
+            set cells [list $inst]
+            if {$kind eq "aoi22"} {
+                set inverter [[ord::get_db_block] findInst [regsub "aoi22\$" [$inst getName] inv]]
+                if {$inverter eq "NULL" || [dict exists $::taken [$inverter getName]] || $inverter ni [free_spares inv]} continue
+                lappend cells $inverter
+            }
+            lassign [center $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {![llength $best] || $distance < $best_distance} {
+                set best $cells
+                set best_distance $distance
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no free spare for a multiplexer"
+    }
+    foreach inst $best {
+        $inst setDoNotTouch 0
+        dict set ::taken [$inst getName] 1
+        lappend ::spares_used [list [$inst getName] [lindex [split [$inst getName] _] end] [center $inst] $point $best_distance]
+    }
+    lassign $best gate inverter
+    if {$inverter eq ""} {
+        return [wire_spare $gate $inputs $output]
+    }
+    return [wire_spare $inverter [dict create A [wire_spare $gate $inputs ${output}_n]] $output]
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set bits($lane) [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
 }
+
+# Scan enable
+# In operation scan_en is timed like any input, and its tree ends at the scan enables late in the
+# cycle. The new gates take it from the nets of the tree within five stages of the port nearest the
+# counters, both true and inverted.
 set scan_port [$block findNet scan_en]
 set lane_point [mean_point [concat {*}[lmap lane [array names bits] {set bits($lane)}]]]
 set shift [nearest_net [lsort -unique [buffered_nets $scan_port 0 0 5]] $lane_point]
 set shift_n [nearest_net [lsort -unique [buffered_nets $scan_port 0 1 5]] $lane_point]
 puts "scan enable: [$shift getName] and [$shift_n getName] inverted"
 
+# Event taps
+# The event registers and the counters' own bits start the counters' longest paths, and the nearest
+# spares lie about 10 um from them, so every wire that such a net gains costs that path. An event is
+# read from a buffer that already hangs on it where one does, and otherwise directly, by gates taken
+# nearest the adder that the events feed, where their wires run towards the spares. The lane whose
+# adder lies nearest a spare takes its spares first. A lane that reads
+# both events directly takes the carry as NOR2 and the sum as AOI22 of the carry and both events, so
+# that the two gates share one cluster and each event gains one wire.
+proc event_copy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(HB|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            return [pin_net [$iterm getInst] Y]
+        }
+    }
+    return $net
+}
+
+set order {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set copies($lane) [lmap net $events($lane) {event_copy $net}]
+    set direct($lane) [lmap net $events($lane) copy $copies($lane) {expr {$net eq $copy ? $net : [continue]}}]
+    set cost 1000000000
+    foreach iterm [[lindex $events($lane) 0] getITerms] {
+        if {[string match FA* [[[$iterm getInst] getMaster] getName]]} {
+            set adder($lane) [center [$iterm getInst]]
+        }
+    }
+    if {[llength $direct($lane)]} {
+        lassign $adder($lane) x y
+        set cost [tcl::mathfunc::min {*}[lmap inst [free_spares xor2] {
+            lassign [center $inst] sx sy
+            expr {abs($sx - $x) + abs($sy - $y)}}]]
+    }
+    lappend order [list $lane $cost]
+}
+# The gates that read an event directly are taken first, and then those that read only copies.
+foreach pass {direct copies} {
+    foreach entry [lsort -integer -index 1 $order] {
+        set lane [lindex $entry 0]
+        set lane_point [mean_point $bits($lane)]
+        lassign $copies($lane) first second
+        if {$first eq [lindex $events($lane) 0]} {
+            lassign [list $second $first] first second
+        }
+        set count [llength $direct($lane)]
+        if {$pass eq "direct" && $count == 2} {
+            set gate [take_spare nor2 $adder($lane)]
+            set carry($lane) [wire_spare $gate [dict create A $first B $second] metal_sat${lane}_both]
+            set gate [take_spare aoi22 $adder($lane)]
+            set inputs [dict create A1 $carry($lane) A2 $carry($lane) B1 $first B2 $second]
+            set sum($lane) [wire_spare $gate $inputs metal_sat${lane}_sum]
+        } elseif {$count < 2 && ($pass eq "direct") == ($count == 1)} {
+            set gate [take_spare xor2 [expr {$count ? $adder($lane) : $lane_point}]]
+            set sum($lane) [wire_spare $gate [dict create A $first B $second] metal_sat${lane}_sum]
+        }
+        if {$pass eq "copies" && $count < 2} {
+            set gate [take_spare nor2 $lane_point]
+            set carry($lane) [wire_spare $gate [dict create A $first B $sum($lane)] metal_sat${lane}_both]
+            puts "events: lane $lane reads [lmap net $copies($lane) {$net getName}], $count directly"
+        }
+    }
+}
+
+# Scan inputs
+# The scan input of a counter bit is often another bit's output, so the least slack takes the
+# nearest multiplexer.
+set scan_bits {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach flop $bits($lane) added [list $sum($lane) $carry($lane)] bit {0 1} {
+        lappend scan_bits [list $flop $added $lane $bit [net_slack [pin_net $flop SI]]]
+    }
+}
+foreach entry [lsort -real -index 4 $scan_bits] {
+    lassign $entry flop added lane bit
+    set inputs [dict create A1 $shift A2 [pin_net $flop SI] B1 $shift_n B2 $added]
+    move_pin $flop SI [use_mux [center $flop] $inputs metal_sat${lane}_scan$bit]
+}
+
+# Read select
 # Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by that
 # heavily loaded inverter, so the read is taken from it.
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -528,32 +620,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     if {[string match INV* [[$keep_driver getMaster] getName]]} {
         set reset_high [nearest_net $true_resets [center $keep_driver]]
         set take_n [use_spare nand2 [center $keep_driver] [dict create A [pin_net $keep_driver A] B $reset_high] metal_sat${lane}_take_n]
-        set select($lane) [use_spare nand2 $lane_point [dict create A $take_n B $shift_n] metal_sat${lane}_select]
+        set select [use_spare nand2 $lane_point [dict create A $take_n B $shift_n] metal_sat${lane}_select]
     } else {
-        set gate [take_spare oai22 $lane_point]
+        set gate [take_spare oai22 $lane_point [list $keep($lane)]]
         set reset_low [nearest_net $inverted_resets [center $gate]]
-        set select($lane) [wire_spare $gate [dict create A1 $shift_n A2 $shift_n B1 $keep($lane) B2 $reset_low] \
-            metal_sat${lane}_select]
+        set select [wire_spare $gate [dict create A1 $shift_n A2 $shift_n B1 $keep($lane) B2 $reset_low] metal_sat${lane}_select]
     }
-}
-
-# Scan inputs
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set lane_point [mean_point $bits($lane)]
-    lassign $events($lane) first second
-    set first_copy [event_copy $first]
-    set second_copy [event_copy $second]
-    if {$first_copy eq $first} {
-        lassign [list $second_copy $first_copy] first_copy second_copy
-    }
-    set sum [use_spare xor2 $lane_point [dict create A $first_copy B $second_copy] metal_sat${lane}_sum]
-    set both [use_spare nor2 $lane_point [dict create A $first_copy B $sum] metal_sat${lane}_both]
-
-    foreach flop $bits($lane) added [list $sum $both] bit {0 1} {
-        set inputs [dict create A1 $shift A2 [pin_net $flop SI] B1 $shift_n B2 $added]
-        set scan_input [use_spare mux2 [center $flop] $inputs metal_sat${lane}_scan$bit]
-        move_pin $flop SI $scan_input
-        move_pin $flop SE $select($lane)
+    foreach flop $bits($lane) {
+        move_pin $flop SE $select
     }
 }
 
