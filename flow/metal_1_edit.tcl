@@ -401,6 +401,7 @@ foreach result [lrange $results 1 end] {
         set best_slack $least
     }
 }
+file delete $results_dir/metal_1_edit.ports.rpt
 foreach port $recovered_ports {
     report_checks -to [get_ports $port] -path_delay max -fields {slew cap fanout} -digits 1 >> $results_dir/metal_1_edit.ports.rpt
 }
@@ -594,6 +595,36 @@ foreach pass {direct copies} {
             puts "events: lane $lane reads [lmap net $copies($lane) {$net getName}], $count directly"
         }
     }
+}
+
+# Where a lane reads both events directly, the gates that take them as a pair, the count clock
+# gate's enable among them, take instead the absence of both from a NOR2 of the sum and the carry.
+# The event nets then lose those loads and the wire that leads to them, which pays for the taps. The
+# enable's latest input is the keep net, which arrives well after the new NOR2. A lane that reads
+# one event directly keeps its pairs, since its sum comes later from a hold buffer's copy.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {[llength $direct($lane)] < 2} continue
+    lassign $events($lane) first second
+    set pairs {}
+    foreach iterm [$first getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [sequential $inst] || [regexp {^(FA|HB|BUF)} [[$inst getMaster] getName]]
+            || [dict exists $::taken [$inst getName]]} continue
+        if {$second in [inputs $inst]} {
+            lappend pairs $inst
+        }
+    }
+    if {![llength $pairs]} continue
+    set gate [take_spare nor2 [mean_point $pairs]]
+    set none [wire_spare $gate [dict create A $sum($lane) B $carry($lane)] metal_sat${lane}_none]
+    foreach inst $pairs {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] in [list $first $second]} {
+                move_pin $inst [[$iterm getMTerm] getName] $none
+            }
+        }
+    }
+    puts "events: lane $lane gives [llength $pairs] gates the absence of both events"
 }
 
 # Scan inputs

@@ -33,6 +33,7 @@ write_spef $results_dir/metal_3_finish.spef
 read_spef $results_dir/metal_3_finish.spef
 eco_check_constrained $results_dir/metal_3_finish.unconstrained.rpt
 report_stage metal_3_finish
+file delete $results_dir/metal_3_finish.ports.rpt
 foreach port {egr_valid ing_smp_ready ing_sec_ready} {
     report_checks -to [get_ports $port] -path_delay max -fields {slew cap fanout} -digits 1 >> $results_dir/metal_3_finish.ports.rpt
 }

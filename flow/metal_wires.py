@@ -492,11 +492,13 @@ class Surgery:
                 queue.append(index)
         while queue:
             index = queue.popleft()
-            # A shape that touches a held one stays, so that no held via is left with a bare enclosure.
+            # A segment or patch that touches a held shape stays, so that no held via is left with a
+            # bare enclosure. A dangling via goes all the same, or its other metal is left below the
+            # layer's minimum area.
             if (index not in alive or not elements[index].editable() or not dangling(index)
                     or any(elements[index] is stub for stub in self.added_shapes[name])
-                    or any(not elements[other].editable() and other in alive
-                           for layer in neighbours[index].values() for other in layer)):
+                    or (elements[index].kind != "via" and any(not elements[other].editable() and other in alive
+                                                             for layer in neighbours[index].values() for other in layer))):
                 continue
             alive.discard(index)
             queue.extend(other for layer in neighbours[index].values() for other in layer)
