@@ -627,6 +627,32 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     puts "events: lane $lane gives [llength $pairs] gates the absence of both events"
 }
 
+# The adder's carry input has the least capacitance and the fastest arc to the carry, so where a lane
+# reads both events directly it takes the event of less slack, and the net that it held moves to
+# that event's pin. The adder's three inputs are alike in function.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {[llength $direct($lane)] < 2} continue
+    set adder_cell ""
+    foreach iterm [[lindex $events($lane) 0] getITerms] {
+        if {[string match FA* [[[$iterm getInst] getMaster] getName]]} {
+            set adder_cell [$iterm getInst]
+        }
+    }
+    set carry_in [pin_net $adder_cell CI]
+    if {$carry_in in $events($lane)} continue
+    set worst [lindex [lsort -command {apply {{a b} {
+        expr {[net_slack $a] < [net_slack $b] ? -1 : 1}
+    }}} $events($lane)] 0]
+    foreach iterm [$adder_cell getITerms] {
+        if {[$iterm getNet] eq $worst} {
+            set pin [[$iterm getMTerm] getName]
+        }
+    }
+    move_pin $adder_cell CI $worst
+    move_pin $adder_cell $pin $carry_in
+    puts "events: lane $lane moves [$worst getName] to [$adder_cell getName]/CI and [$carry_in getName] to $pin"
+}
+
 # Scan inputs
 # The scan input of a counter bit is often another bit's output, so the least slack takes the
 # nearest multiplexer.
