@@ -122,14 +122,20 @@ proc free_spares {kind} {
     return $spares
 }
 
-proc take_spare {kind point} {
+# The spare nearest a point, or with the least sum of distances to the nearest pin of each of some
+# nets, so that the wires that those nets gain stay short.
+proc take_spare {kind point {nets {}}} {
     lassign $point x y
     set best NULL
     set best_distance 0
     foreach inst [free_spares $kind] {
         if {[dict exists $::taken [$inst getName]]} continue
         lassign [center $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {[llength $nets]} {
+            set distance [tcl::mathop::+ {*}[lmap net $nets {nearest_pin_distance $net [list $sx $sy]}]]
+        } else {
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        }
         if {$best eq "NULL" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -276,8 +282,8 @@ set cut_output [exec python3 flow/metal_wires.py cut $base_dir/6_final.def [$byp
 puts $cut_output
 regexp {cut (\d+) (\d+)} $cut_output -> root_x root_y
 
-# Nets that the bypass net reaches through inverters and buffers, true (0) or inverted (1)
-proc reset_nets {net inverted wanted depth} {
+# Nets that a net reaches through inverters and buffers, true (0) or inverted (1)
+proc buffered_nets {net inverted wanted depth} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -289,7 +295,7 @@ proc reset_nets {net inverted wanted depth} {
             lappend found $output
         }
         if {$depth > 1} {
-            lappend found {*}[reset_nets $output $next $wanted [expr {$depth - 1}]]
+            lappend found {*}[buffered_nets $output $next $wanted [expr {$depth - 1}]]
         }
     }
     return $found
@@ -311,19 +317,21 @@ proc nearest_pin_distance {net point} {
 set load_point [mean_point [lmap iterm $moved_loads {$iterm getInst}]]
 set candidates [lsort -command {apply {{a b} {
     expr {[nearest_pin_distance $a $::load_point] < [nearest_pin_distance $b $::load_point] ? -1 : 1}
-}}} [lsort -unique [reset_nets $bypass 0 0 4]]]
+}}} [lsort -unique [buffered_nets $bypass 0 0 4]]]
 
 # TIMER TRIAL
-# The port paths with each option, the loads moved to a spare buffer at the stub's root or to one of
-# the two nearest existing nets of the reset's polarity, and the worst slack of the whole design.
-proc trial {name target} {
-    foreach iterm $::moved_loads {
+# The port paths with each option, the worst slack of the whole design and the least slack of the
+# moved loads. The options: every load behind the spare buffer nearest the stub's root, the same with
+# the loads of least slack behind a second buffer of their own there, or every load on one of the two
+# nearest existing nets of the reset's polarity.
+proc trial {name targets} {
+    foreach iterm $::moved_loads target $targets {
         $iterm disconnect
         $iterm connect $target
     }
     estimate_parasitics -placement
-    set loads [tcl::mathfunc::min {*}[lmap iterm $::moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]
-    set result [list $name [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] [format %.1f $loads]]
+    set result [list $name [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] \
+        [format %.1f [load_slack]]]
     foreach iterm $::moved_loads {
         $iterm disconnect
         $iterm connect $::bypass
@@ -331,28 +339,54 @@ proc trial {name target} {
     return $result
 }
 
+proc load_slack {} {
+    tcl::mathfunc::min {*}[lmap iterm $::moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]
+}
+
+# The loads within 100 ps of the least slack on the bypass net lead to the counters' reset. Behind the
+# buffer that drives the whole stub they see its slow edge, so the second buffer serves them alone.
 estimate_parasitics -placement
+set least [load_slack]
+set first_loads {}
+foreach iterm $moved_loads {
+    if {[get_property [sta::find_pin [pin_name $iterm]] slack_max] < $least + 100.0} {
+        lappend first_loads $iterm
+    }
+}
+puts "core reset: loads of least slack [lmap iterm $first_loads {pin_name $iterm}]"
 set results [list [list "release 1.1" [port_slacks] [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] \
-    [format %.1f [tcl::mathfunc::min {*}[lmap iterm $moved_loads {get_property [sta::find_pin [pin_name $iterm]] slack_max}]]]]]
-set buffer [take_spare buf [list $root_x $root_y]]
-set trial_net [odb::dbNet_create $block metal_reset_trial]
-set buffer_tie [pin_net $buffer A]
-[$buffer findITerm A] disconnect
-[$buffer findITerm A] connect $bypass
-[$buffer findITerm Y] connect $trial_net
-lappend results [trial "spare buffer [$buffer getName]" $trial_net]
+    [format %.1f $least]]]
+
+set trial_nets {}
+set buffers {}
+foreach name {metal_reset_trial metal_reset_trial_first} {
+    set buffer [take_spare buf [list $root_x $root_y]]
+    set net [odb::dbNet_create $block $name]
+    dict set buffer_ties [$buffer getName] [pin_net $buffer A]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $bypass
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+    lappend trial_nets $net
+}
+lassign $trial_nets trial_net trial_first
+lappend results [trial "spare buffer [[lindex $buffers 0] getName]" [lmap iterm $moved_loads {set trial_net}]]
+lappend results [trial "spare buffers [lmap buffer $buffers {$buffer getName}]" \
+    [lmap iterm $moved_loads {expr {$iterm in $first_loads ? $trial_first : $trial_net}}]]
 foreach net [lrange $candidates 0 1] {
-    lappend results [trial "existing net [$net getName]" $net]
+    lappend results [trial "existing net [$net getName]" [lmap iterm $moved_loads {set net}]]
 }
 foreach result $results {
     lassign $result name ports setup hold loads
-    puts [format "reset option: %-40s ports %s  worst setup %s ps, hold %s ps, moved loads %s ps" $name $ports $setup $hold $loads]
+    puts [format "reset option: %-48s ports %s  worst setup %s ps, hold %s ps, moved loads %s ps" $name $ports $setup $hold $loads]
 }
-[$buffer findITerm A] disconnect
-[$buffer findITerm A] connect $buffer_tie
-[$buffer findITerm Y] disconnect
-odb::dbNet_destroy $trial_net
-$buffer setDoNotTouch 1
+foreach buffer $buffers net $trial_nets {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [dict get $buffer_ties [$buffer getName]]
+    [$buffer findITerm Y] disconnect
+    odb::dbNet_destroy $net
+    $buffer setDoNotTouch 1
+}
 set ::spares_used {}
 set ::taken [dict create]
 
@@ -367,6 +401,7 @@ foreach result [lrange $results 1 end] {
         set best_slack $least
     }
 }
+file delete $results_dir/metal_1_edit.ports.rpt
 foreach port $recovered_ports {
     report_checks -to [get_ports $port] -path_delay max -fields {slew cap fanout} -digits 1 >> $results_dir/metal_1_edit.ports.rpt
 }
@@ -374,13 +409,17 @@ puts "reset option taken: [lindex $best 0]"
 if {[info exists ::env(METAL_RESET)]} {
     switch $::env(METAL_RESET) {
         none { set best [list none] }
+        buffer { set best [lindex $results 1] }
         existing { set best [lindex $results end] }
     }
     puts "reset option forced: [lindex $best 0]"
 }
 
 # RESET EDIT
-set loads [lmap iterm $moved_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+# With two buffers the whole stub leaves the bypass net first, and then the loads of least slack
+# leave the stub with the part of its wire that serves only them.
+set loads [join [lmap iterm $moved_loads {pin_name $iterm}]]
+set reset_nets {}
 if {[lindex $best 0] eq "none"} {
     set reset $bypass
 } elseif {[string match "spare buffer*" [lindex $best 0]]} {
@@ -393,6 +432,18 @@ if {[lindex $best 0] eq "none"} {
     set buffer [take_spare buf [list $root_x $root_y]]
     move_pin $buffer A $bypass
     move_pin $buffer Y $reset
+    if {[string match "spare buffers*" [lindex $best 0]]} {
+        set reset_first [new_net metal_core_reset_first]
+        lappend edits "split metal_core_reset metal_core_reset_first [join [lmap iterm $first_loads {pin_name $iterm}]]"
+        foreach iterm $first_loads {
+            $iterm disconnect
+            $iterm connect $reset_first
+        }
+        set buffer [take_spare buf [list $root_x $root_y]]
+        move_pin $buffer A $bypass
+        move_pin $buffer Y $reset_first
+        lappend reset_nets $reset_first
+    }
 } else {
     set reset [$block findNet [lindex [lindex $best 0] end]]
     lappend edits "split [$bypass getName] [$reset getName] $loads"
@@ -401,57 +452,19 @@ if {[lindex $best 0] eq "none"} {
         $iterm connect $reset
     }
 }
+lappend reset_nets $reset
 
 # READ STROBE
 set hold_write [use_spare inv [center $strobe_gate] [dict create A $hold_write_n] metal_hold_write]
 move_pin $strobe_gate [[$strobe_pin getMTerm] getName] $hold_write
 
-# EVENT COPIES
-# The event registers start the counters' longest paths, so the new gates read a copy of each event:
-# the output of a buffer that already hangs on it, or else a spare buffer that takes over the scan
-# input that the event drives, with that branch of its wire, cut where the branch leaves. Where no
-# M2 to M5 segment parts that branch, the event is read directly, and the both-events gate reads the
-# other copy, so that the event net gains one load.
-proc event_copy {net} {
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(HB|BUF)} $master]} {
-            return [pin_net [$iterm getInst] Y]
-        }
-    }
-    set scan_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
-    if {[llength $scan_loads] != 1} {
-        error "[$net getName] has no buffer and [llength $scan_loads] scan loads"
-    }
-    set scan_load [lindex $scan_loads 0]
-    set stream [open $::results_dir/metal_cut_pins.txt w]
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        puts $stream "[pin_name $iterm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-    close $stream
-    if {[catch {exec python3 flow/metal_wires.py cut $::base_dir/6_final.def [$net getName] \
-            $::results_dir/metal_cut_pins.txt [pin_name $scan_load] --tech-lef $::tech_lef} cut_output]} {
-        puts "events: [$net getName] is read directly, since $cut_output"
-        return $net
-    }
-    regexp {cut (\d+) (\d+)} $cut_output -> x y
-    set copy [new_net metal_[$net getName]_copy]
-    lappend ::edits "split [$net getName] [$copy getName] [pin_name $scan_load]"
-    $scan_load disconnect
-    $scan_load connect $copy
-    set buffer [take_spare buf [list $x $y]]
-    move_pin $buffer A $net
-    move_pin $buffer Y $copy
-    return $copy
-}
-
 # COUNT LOGIC
-# A read with events ORs the events into bits 0 and 1 behind their next-state gates, which the keep
-# net holds low on a read. The OR gate is taken nearest each flop, and the read term from the keep
-# net with the reset released, so the keep net gains one load in each lane.
-set inverted_resets [lsort -unique [reset_nets $bypass 0 1 5]]
-set true_resets [lsort -unique [concat [list $reset] [reset_nets $bypass 0 0 5]]]
+# A read loads bits 0 and 1 through their flops' scan inputs. The scan enable becomes scan_en or the
+# read with the reset released, and while scan_en is low the scan input takes the sum or the carry of
+# the cycle's two events. The next-state gates of every bit stay as release 1.1 has them, with the keep
+# net low on a read, so that the longest paths of the counters gain no gate.
+set inverted_resets [lsort -unique [buffered_nets $bypass 0 1 5]]
+set true_resets [lsort -unique [concat $reset_nets [buffered_nets $bypass 0 0 5]]]
 estimate_parasitics -placement
 
 proc nearest_net {nets point} {
@@ -470,18 +483,17 @@ proc net_slack {net} {
     error "[$net getName] has no driver"
 }
 
-# An OR of a net with the AND of two others: an AO22 with its A pair on the first net, or an AOI22
-# with the inverter of its cluster, whichever is nearest.
-proc use_or_gate {point first second third output kinds} {
+# A 2:1 multiplexer: the nearest AO22, or an AOI22 with the inverter of its cluster.
+proc use_mux {point inputs output} {
     lassign $point x y
     set best {}
     set best_distance 0
-    foreach kind $kinds {
+    foreach kind {mux2 aoi22} {
         foreach inst [free_spares $kind] {
             if {[dict exists $::taken [$inst getName]]} continue
             set cells [list $inst]
-            if {$kind ne "mux2"} {
-                set inverter [[ord::get_db_block] findInst [regsub "${kind}\$" [$inst getName] inv]]
+            if {$kind eq "aoi22"} {
+                set inverter [[ord::get_db_block] findInst [regsub "aoi22\$" [$inst getName] inv]]
                 if {$inverter eq "NULL" || [dict exists $::taken [$inverter getName]] || $inverter ni [free_spares inv]} continue
                 lappend cells $inverter
             }
@@ -494,7 +506,7 @@ proc use_or_gate {point first second third output kinds} {
         }
     }
     if {![llength $best]} {
-        error "no free spare for an OR gate"
+        error "no free spare for a multiplexer"
     }
     foreach inst $best {
         $inst setDoNotTouch 0
@@ -502,43 +514,177 @@ proc use_or_gate {point first second third output kinds} {
         lappend ::spares_used [list [$inst getName] [lindex [split [$inst getName] _] end] [center $inst] $point $best_distance]
     }
     lassign $best gate inverter
-    set inputs [dict create A1 $first A2 $first B1 $second B2 $third]
     if {$inverter eq ""} {
         return [wire_spare $gate $inputs $output]
     }
-    set inverted [wire_spare $gate $inputs ${output}_n]
-    return [wire_spare $inverter [dict create A $inverted] $output]
+    return [wire_spare $inverter [dict create A [wire_spare $gate $inputs ${output}_n]] $output]
 }
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set bits [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
-    set lane_point [mean_point $bits]
-    # Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by
-    # that heavily loaded inverter, so the read term is taken from it.
+    set bits($lane) [list [inst "u_regs.g_sat\[$lane\].count\[0\]\$_SDFF_PP0_"] [inst "u_regs.g_sat\[$lane\].count\[1\]\$_SDFF_PP0_"]]
+}
+
+# Scan enable
+# In operation scan_en is timed like any input, and its tree ends at the scan enables late in the
+# cycle. The new gates take it from the nets of the tree within five stages of the port nearest the
+# counters, both true and inverted.
+set scan_port [$block findNet scan_en]
+set lane_point [mean_point [concat {*}[lmap lane [array names bits] {set bits($lane)}]]]
+set shift [nearest_net [lsort -unique [buffered_nets $scan_port 0 0 5]] $lane_point]
+set shift_n [nearest_net [lsort -unique [buffered_nets $scan_port 0 1 5]] $lane_point]
+puts "scan enable: [$shift getName] and [$shift_n getName] inverted"
+
+# Event taps
+# The event registers and the counters' own bits start the counters' longest paths, and the nearest
+# spares lie about 10 um from them, so every wire that such a net gains costs that path. An event is
+# read from a buffer that already hangs on it where one does, and otherwise directly, by gates taken
+# nearest the adder that the events feed, where their wires run towards the spares. The lane whose
+# adder lies nearest a spare takes its spares first. A lane that reads
+# both events directly takes the carry as NOR2 and the sum as AOI22 of the carry and both events, so
+# that the two gates share one cluster and each event gains one wire.
+proc event_copy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(HB|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            return [pin_net [$iterm getInst] Y]
+        }
+    }
+    return $net
+}
+
+set order {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set copies($lane) [lmap net $events($lane) {event_copy $net}]
+    set direct($lane) [lmap net $events($lane) copy $copies($lane) {expr {$net eq $copy ? $net : [continue]}}]
+    set cost 1000000000
+    foreach iterm [[lindex $events($lane) 0] getITerms] {
+        if {[string match FA* [[[$iterm getInst] getMaster] getName]]} {
+            set adder($lane) [center [$iterm getInst]]
+        }
+    }
+    if {[llength $direct($lane)]} {
+        lassign $adder($lane) x y
+        set cost [tcl::mathfunc::min {*}[lmap inst [free_spares xor2] {
+            lassign [center $inst] sx sy
+            expr {abs($sx - $x) + abs($sy - $y)}}]]
+    }
+    lappend order [list $lane $cost]
+}
+# The gates that read an event directly are taken first, and then those that read only copies.
+foreach pass {direct copies} {
+    foreach entry [lsort -integer -index 1 $order] {
+        set lane [lindex $entry 0]
+        set lane_point [mean_point $bits($lane)]
+        lassign $copies($lane) first second
+        if {$first eq [lindex $events($lane) 0]} {
+            lassign [list $second $first] first second
+        }
+        set count [llength $direct($lane)]
+        if {$pass eq "direct" && $count == 2} {
+            set gate [take_spare nor2 $adder($lane)]
+            set carry($lane) [wire_spare $gate [dict create A $first B $second] metal_sat${lane}_both]
+            set gate [take_spare aoi22 $adder($lane)]
+            set inputs [dict create A1 $carry($lane) A2 $carry($lane) B1 $first B2 $second]
+            set sum($lane) [wire_spare $gate $inputs metal_sat${lane}_sum]
+        } elseif {$count < 2 && ($pass eq "direct") == ($count == 1)} {
+            set gate [take_spare xor2 [expr {$count ? $adder($lane) : $lane_point}]]
+            set sum($lane) [wire_spare $gate [dict create A $first B $second] metal_sat${lane}_sum]
+        }
+        if {$pass eq "copies" && $count < 2} {
+            set gate [take_spare nor2 $lane_point]
+            set carry($lane) [wire_spare $gate [dict create A $first B $sum($lane)] metal_sat${lane}_both]
+            puts "events: lane $lane reads [lmap net $copies($lane) {$net getName}], $count directly"
+        }
+    }
+}
+
+# Where a lane reads both events directly, the gates that take them as a pair, the count clock
+# gate's enable among them, take instead the absence of both from a NOR2 of the sum and the carry.
+# The event nets then lose those loads and the wire that leads to them, which pays for the taps. The
+# enable's latest input is the keep net, which arrives well after the new NOR2. A lane that reads
+# one event directly keeps its pairs, since its sum comes later from a hold buffer's copy.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {[llength $direct($lane)] < 2} continue
+    lassign $events($lane) first second
+    set pairs {}
+    foreach iterm [$first getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [sequential $inst] || [regexp {^(FA|HB|BUF)} [[$inst getMaster] getName]]
+            || [dict exists $::taken [$inst getName]]} continue
+        if {$second in [inputs $inst]} {
+            lappend pairs $inst
+        }
+    }
+    if {![llength $pairs]} continue
+    set gate [take_spare nor2 [mean_point $pairs]]
+    set none [wire_spare $gate [dict create A $sum($lane) B $carry($lane)] metal_sat${lane}_none]
+    foreach inst $pairs {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] in [list $first $second]} {
+                move_pin $inst [[$iterm getMTerm] getName] $none
+            }
+        }
+    }
+    puts "events: lane $lane gives [llength $pairs] gates the absence of both events"
+}
+
+# The adder's carry input has the least capacitance and the fastest arc to the carry, so where a lane
+# reads both events directly it takes the event of less slack, and the net that it held moves to
+# that event's pin. The adder's three inputs are alike in function.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {[llength $direct($lane)] < 2} continue
+    set adder_cell ""
+    foreach iterm [[lindex $events($lane) 0] getITerms] {
+        if {[string match FA* [[[$iterm getInst] getMaster] getName]]} {
+            set adder_cell [$iterm getInst]
+        }
+    }
+    set carry_in [pin_net $adder_cell CI]
+    if {$carry_in in $events($lane)} continue
+    set worst [lindex [lsort -command {apply {{a b} {
+        expr {[net_slack $a] < [net_slack $b] ? -1 : 1}
+    }}} $events($lane)] 0]
+    foreach iterm [$adder_cell getITerms] {
+        if {[$iterm getNet] eq $worst} {
+            set pin [[$iterm getMTerm] getName]
+        }
+    }
+    move_pin $adder_cell CI $worst
+    move_pin $adder_cell $pin $carry_in
+    puts "events: lane $lane moves [$worst getName] to [$adder_cell getName]/CI and [$carry_in getName] to $pin"
+}
+
+# Scan inputs
+# The scan input of a counter bit is often another bit's output, so the least slack takes the
+# nearest multiplexer.
+set scan_bits {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach flop $bits($lane) added [list $sum($lane) $carry($lane)] bit {0 1} {
+        lappend scan_bits [list $flop $added $lane $bit [net_slack [pin_net $flop SI]]]
+    }
+}
+foreach entry [lsort -real -index 4 $scan_bits] {
+    lassign $entry flop added lane bit
+    set inputs [dict create A1 $shift A2 [pin_net $flop SI] B1 $shift_n B2 $added]
+    move_pin $flop SI [use_mux [center $flop] $inputs metal_sat${lane}_scan$bit]
+}
+
+# Read select
+# Where an inverter drives the keep net, its input, the inverse of keep, is earlier than keep by that
+# heavily loaded inverter, so the read is taken from it.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_point [mean_point $bits($lane)]
     set keep_driver [driver $keep($lane)]
     if {[string match INV* [[$keep_driver getMaster] getName]]} {
         set reset_high [nearest_net $true_resets [center $keep_driver]]
         set take_n [use_spare nand2 [center $keep_driver] [dict create A [pin_net $keep_driver A] B $reset_high] metal_sat${lane}_take_n]
-        set take [use_spare inv $lane_point [dict create A $take_n] metal_sat${lane}_take]
+        set select [use_spare nand2 $lane_point [dict create A $take_n B $shift_n] metal_sat${lane}_select]
     } else {
-        set take_gate [take_spare nor2 $lane_point]
-        set reset_low [nearest_net $inverted_resets [center $take_gate]]
-        set take [wire_spare $take_gate [dict create A $keep($lane) B $reset_low] metal_sat${lane}_take]
+        set gate [take_spare oai22 $lane_point [list $keep($lane)]]
+        set reset_low [nearest_net $inverted_resets [center $gate]]
+        set select [wire_spare $gate [dict create A1 $shift_n A2 $shift_n B1 $keep($lane) B2 $reset_low] metal_sat${lane}_select]
     }
-
-    lassign $events($lane) first second
-    set first_copy [event_copy $first]
-    set second_copy [event_copy $second]
-    if {$first_copy eq $first} {
-        lassign [list $second_copy $first_copy] first_copy second_copy
-    }
-    set sum [use_spare xor2 $lane_point [dict create A $first_copy B $second_copy] metal_sat${lane}_sum]
-    set both [use_spare nor2 $lane_point [dict create A $first_copy B $sum] metal_sat${lane}_both]
-
-    foreach flop $bits added [list $sum $both] bit {0 1} {
-        set old [pin_net $flop D]
-        set next [use_or_gate [center $flop] $old $take $added metal_sat${lane}_next$bit {mux2 aoi22}]
-        move_pin $flop D $next
+    foreach flop $bits($lane) {
+        move_pin $flop SE $select
     }
 }
 
