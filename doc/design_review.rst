@@ -387,3 +387,73 @@ plan.
        flop of a chain that has grown by fewer than 20.
      - Scan shift through all 16 chains of the ECO netlist, chain table of
        the integration notes (run 46)
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (clear-on-read saturation counters made as a
+metal-only ECO on the routed layout of release 1.1, from its spare cells)
+has five findings, all taken into the plan before the ECO script was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The core reset's bypass net changes, and it has wires on M6 and M7
+       from release 1.1's reroute. Ripping it up and routing it again on
+       M2 to M5 deletes held shapes and slows the port paths that the
+       change should recover.
+     - high
+     - A changed net with wires on a held layer is cut at an M2 to M5
+       segment, only the new pieces are routed, and every shape that the
+       script removes is checked to lie on M2 to M5 first.
+     - Per-layer compare of wires and vias between releases 1.1 and 1.2
+       (``make metal``, no held-layer shape added or removed), the frozen
+       check of the release 1.2 sign-off with M1, V5, M6, V6 and M7 held,
+       and ``make metal-check-m1`` for the V1 vias on M1 pins (run 51)
+   * - K2
+     - A buffer beside the three enables leaves the stub wire on the bypass
+       net and gives back only about 10 ps of the 49 to 68 ps lost.
+     - low
+     - The enables leave the stub, behind the spare buffer nearest its root
+       or on an existing core-reset net of the same polarity, chosen in the
+       timer on the three port paths first, and the stub is cut.
+     - Port slack of ``egr_valid``, ``ing_smp_ready`` and ``ing_sec_ready``
+       at the chip's budgets in releases 1.0, 1.1 and 1.2 from the views
+       check of each layout (run 51)
+   * - K3
+     - The configuration-reset rule for a ``CNT_SAT`` read was stated in
+       internal terms, and a reset 0.5 ns after the request is taken loses
+       the count although the rule said it was kept.
+     - low
+     - The rule is given at the ports: a ``cfg_rst_n`` assertion from the
+       ``cfg_clk`` cycle after the request is taken up to ``reg_ack`` loses
+       the read's count; only a reset in the taking cycle has a free
+       outcome.
+     - Directed bench runs with the configuration reset in the first cycle
+       after the request is taken and in the cycle before ``reg_ack``
+   * - K4
+     - "Only spare cells change connections" forbids the plan's own edits,
+       which move base-cell pins onto the buffer's output and onto new
+       next-state logic.
+     - low
+     - Base cells keep masters and places while some of their pins move to
+       new nets; spares are brought into use by cutting their ties.
+     - Frozen check keeping base layers, with cells added, removed, moved
+       and resized bounded at 0 (run 51)
+   * - K5
+     - A ``nets_rerouted`` bound taken from the run that it judges passes
+       whatever the router did.
+     - low
+     - The bound is the number of nets in the ECO script's edit list,
+       written before any wire is touched.
+     - The ``nets_rerouted`` goal of ``signoff/bsc_metal.toml``, generated
+       by ``eco/metal_goal.py`` and held by ``make check-metal-goal``, which
+       fails on a bound raised by one
