@@ -475,12 +475,20 @@ class Surgery:
                 alive.discard(index)
                 queue.extend(other for layer in neighbours[index].values() for other in layer)
 
+        # A patch on a via joins it to nothing by itself. A via whose metal on one layer is only its
+        # own patch is a dead end, and left in place it stays below the layer's minimum area.
+        def served(index, other, layer):
+            if elements[other].kind != "patch":
+                return True
+            return any(elements[third].kind != "patch" for third in neighbours[other][layer] & alive - {index})
+
         def dangling(index):
             element = elements[index]
             if element.kind == "via":
                 bottom, top = via_layers(element.via)
                 layers = [top] if index in held else [bottom, top]
-                return any(not (neighbours[index][layer] & alive) for layer in layers)
+                return any(not any(served(index, other, layer) for other in neighbours[index][layer] & alive)
+                           for layer in layers)
             links = {other for layer in neighbours[index].values() for other in layer & alive
                      if elements[other].kind != "patch"}
             if element.kind == "patch":
