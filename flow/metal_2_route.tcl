@@ -54,22 +54,20 @@ foreach name [dict keys $plan] {
             lappend pins [string map {\\ {}} $entry]
         }
     }
-    # The old wire and the pins that it serves move to a special net of their own in this session.
-    set fixed [odb::dbNet_create $block [$net getName]__fixed]
+    # The pins that the old wire serves leave the net in this session, and the old wire stays on the
+    # net as special wire, so that the router takes its spacing as the net's own.
     foreach iterm [$net getITerms] {
         set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
         if {$pin ni $pins} {
             $iterm disconnect
-            $iterm connect $fixed
         }
     }
     if {[llength [$net getITerms]] != [llength $pins]} {
         error "net $name: [llength [$net getITerms]] of [llength $pins] planned pins"
     }
     if {[$net getWire] ne "NULL"} {
-        to_special_wire $net $anchors $fixed
+        to_special_wire $net $anchors
     }
-    $fixed setSpecial
     foreach anchor $anchors {
         lassign $anchor layer x1 y1 x2 y2
         set port [odb::dbBTerm_create $net anchor_[incr anchor_count]]
@@ -103,8 +101,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $resul
 puts "scratch: [detailed_route_num_drvs] violations in the scratch session"
 
 # The held wires are dropped again, so that the DEF holds only the new pieces.
-foreach net [concat $converted [lmap name [dict keys $routed] {$block findNet ${name}__fixed}]] {
-    if {$net eq "NULL"} continue
+foreach net [concat $converted [lmap name [dict keys $routed] {$block findNet $name}]] {
     foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
     }
