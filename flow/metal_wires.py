@@ -493,7 +493,13 @@ class Surgery:
                      if elements[other].kind != "patch"}
             if element.kind == "patch":
                 return not links
-            return len(links) <= 1
+            # A segment whose links all meet it at the same end leads nowhere past that end.
+            ends = [(point[0], point[1], point[0], point[1]) for point in element.points]
+            met = [any(layer == element.layer and touch(box, end) for other in links
+                       for layer, box in shapes[other]) for end in ends]
+            return len(links) <= 1 or met.count(True) == 1 and all(
+                any(layer == element.layer and touch(box, end) for layer, box in shapes[other])
+                for other in links for end in [ends[met.index(True)]])
 
         for index in range(len(elements)):
             if any(la == lb and touch(ba, bb) for la, ba in shapes[index] for lb, bb in self.cuts[name]):
