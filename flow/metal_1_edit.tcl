@@ -725,3 +725,15 @@ write_verilog $results_dir/metal_1_edit.v
 estimate_parasitics -placement
 puts "after the edit: ports [port_slacks], worst setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $results_dir/metal_1_edit.rpt
+
+# ROUTING ORDER
+# The edited nets with under 10 ps of setup slack here are routed first in the scratch session, so
+# that they take the short ways and the other new pieces, tie nets mostly, give way around them.
+set stream [open $results_dir/metal_first_nets.txt w]
+foreach name [lsort [dict keys $edited]] {
+    if {![catch {net_slack [$block findNet $name]} slack] && $slack ne "INF" && $slack < 10.0} {
+        puts $stream $name
+        puts "routed first: $name, slack [format %.1f $slack] ps"
+    }
+}
+close $stream

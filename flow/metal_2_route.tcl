@@ -94,11 +94,17 @@ puts "scratch: [llength $converted] nets held as special wires, [dict size $plan
 # The new pieces stay on M2 to M5.
 set_routing_layers -signal M2-M5 -clock M2-M5
 global_route -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
-# Violations here are judged on the spliced layout instead, since this session lacks the V1 vias of
-# the held wires and takes some old shapes of a net as another's.
-puts "scratch: [detailed_route_num_drvs] violations in the scratch session"
+set stream [open $results_dir/metal_first_nets.txt]
+set first [split [string trim [read $stream]] \n]
+close $stream
+detailed_route -first_nets $first -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
+detailed_route -first_nets $first -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
+# The old wires' V1 vias stay on pins that this session takes off their nets, so the markers on M1
+# are expected here. The layout is judged on the spliced DEF, but a marker above M1 is the router's.
+set stream [open $results_dir/metal_2_route.drc.rpt]
+set upper [regexp -all -line {on Layer (?!M1$)\S+$} [read $stream]]
+close $stream
+puts "scratch: [detailed_route_num_drvs] violations, $upper of them above M1"
 
 # The held wires are dropped again, so that the DEF holds only the new pieces.
 foreach net [concat $converted [lmap name [dict keys $routed] {$block findNet $name}]] {
