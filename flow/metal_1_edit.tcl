@@ -729,11 +729,33 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 # ROUTING ORDER
 # The edited nets with under 10 ps of setup slack here are routed first in the scratch session, so
 # that they take the short ways and the other new pieces, tie nets mostly, give way around them.
-set stream [open $results_dir/metal_first_nets.txt w]
+# The other data nets on their worst paths are guarded there: new pieces keep a track away from them,
+# because a new neighbour's coupling costs those paths a few ps.
+set first {}
 foreach name [lsort [dict keys $edited]] {
     if {![catch {net_slack [$block findNet $name]} slack] && $slack ne "INF" && $slack < 10.0} {
-        puts $stream $name
+        lappend first $name
         puts "routed first: $name, slack [format %.1f $slack] ps"
     }
 }
+set guarded [dict create]
+foreach name $first {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach end [find_timing_paths -through [sta::find_pin [pin_name $iterm]] -path_delay max] {
+            foreach point [[$end path] pins] {
+                set net [$block findNet [get_full_name [get_nets -quiet -of_objects $point]]]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $edited [$net getName]]} {
+                    dict set guarded [$net getName] 1
+                }
+            }
+        }
+    }
+}
+puts "guarded in the route: [lsort [dict keys $guarded]]"
+set stream [open $results_dir/metal_first_nets.txt w]
+puts $stream [join $first \n]
+close $stream
+set stream [open $results_dir/metal_guarded_nets.txt w]
+puts $stream [join [lsort [dict keys $guarded]] \n]
 close $stream

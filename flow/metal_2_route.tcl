@@ -90,6 +90,25 @@ foreach net [$block getNets] {
 }
 puts "scratch: [llength $converted] nets held as special wires, [dict size $plan] nets to route"
 
+# GUARDED NETS
+# Each M3 to M5 shape of a guarded net gets a copy one pitch wider on every side, so that no new piece
+# runs on the tracks beside it. The copies go with the special wires at the end.
+set stream [open $results_dir/metal_guarded_nets.txt]
+set guarded [split [string trim [read $stream]] \n]
+close $stream
+foreach name $guarded {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {[$box isVia] || [$layer getName] ni {M3 M4 M5}} continue
+            set pitch [expr {min([$layer getPitchX], [$layer getPitchY])}]
+            odb::dbSBox_create $swire $layer [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+                [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}] NONE
+        }
+    }
+}
+puts "scratch: [llength $guarded] nets guarded"
+
 # ROUTING
 # The new pieces stay on M2 to M5.
 set_routing_layers -signal M2-M5 -clock M2-M5
@@ -99,12 +118,12 @@ set first [split [string trim [read $stream]] \n]
 close $stream
 detailed_route -first_nets $first -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
 detailed_route -first_nets $first -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $results_dir/metal_2_route.drc.rpt -verbose 1
-# The old wires' V1 vias stay on pins that this session takes off their nets, so the markers on M1
-# are expected here. The layout is judged on the spliced DEF, but a marker above M1 is the router's.
+# The old wires' V1 vias stay on pins that this session takes off their nets, and new pieces may
+# cross the guard copies, so markers are expected here. The layout is judged on the spliced DEF.
 set stream [open $results_dir/metal_2_route.drc.rpt]
 set upper [regexp -all -line {on Layer (?!M1$)\S+$} [read $stream]]
 close $stream
-puts "scratch: [detailed_route_num_drvs] violations, $upper of them above M1"
+puts "scratch: [detailed_route_num_drvs] violations, $upper of them above M1, guard copies included"
 
 # The held wires are dropped again, so that the DEF holds only the new pieces.
 foreach net [concat $converted [lmap name [dict keys $routed] {$block findNet $name}]] {
