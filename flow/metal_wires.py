@@ -475,17 +475,31 @@ class Surgery:
                 alive.discard(index)
                 queue.extend(other for layer in neighbours[index].values() for other in layer)
 
+        # A patch on a via joins it to nothing by itself. A via whose metal on one layer is only its
+        # own patch is a dead end, and left in place it stays below the layer's minimum area.
+        def served(index, other, layer):
+            if elements[other].kind != "patch":
+                return True
+            return any(elements[third].kind != "patch" for third in neighbours[other][layer] & alive - {index})
+
         def dangling(index):
             element = elements[index]
             if element.kind == "via":
                 bottom, top = via_layers(element.via)
                 layers = [top] if index in held else [bottom, top]
-                return any(not (neighbours[index][layer] & alive) for layer in layers)
+                return any(not any(served(index, other, layer) for other in neighbours[index][layer] & alive)
+                           for layer in layers)
             links = {other for layer in neighbours[index].values() for other in layer & alive
                      if elements[other].kind != "patch"}
             if element.kind == "patch":
                 return not links
-            return len(links) <= 1
+            # A segment whose links all meet it at the same end leads nowhere past that end.
+            ends = [(point[0], point[1], point[0], point[1]) for point in element.points]
+            met = [any(layer == element.layer and touch(box, end) for other in links
+                       for layer, box in shapes[other]) for end in ends]
+            return len(links) <= 1 or met.count(True) == 1 and all(
+                any(layer == element.layer and touch(box, end) for layer, box in shapes[other])
+                for other in links for end in [ends[met.index(True)]])
 
         for index in range(len(elements)):
             if any(la == lb and touch(ba, bb) for la, ba in shapes[index] for lb, bb in self.cuts[name]):
