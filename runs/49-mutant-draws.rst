@@ -352,8 +352,11 @@ Not run
 -------
 
 - Sign-off's gatesim and coverage checks were not run with the new bench.
-  The scan-mode part was written for stitched netlists too, but has not been
-  seen on one.
+  In their stead the ``window``, ``swap`` and ``core_reset`` runs of the
+  release 1.1 bench passed in the team's simulator on release 1.1's routed
+  netlist, whose chains are stitched (``core_reset`` from X and from three
+  random starts, the others from X), and on its synthesized netlist from one
+  random start. Releases 1.0 and 1.2 were not run at gate level.
 - The interface document gives no figure for the scan-mode reset release that
   the bench checks (open by edge 2), nor for the two timing-only misses above.
 - The proofs are of the rewritten module alone, from an all-zero start; the
