@@ -527,11 +527,25 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # Scan enable
 # In operation scan_en is timed like any input, and its tree ends at the scan enables late in the
 # cycle. The new gates take it from the nets of the tree within five stages of the port nearest the
-# counters, both true and inverted.
+# counters, both true and inverted. A net driven by a cell of drive 1 or 2 is passed over, because
+# new loads there slow the scan enables of the configuration registers behind it, a path that the
+# hand-off timing model does not show.
+proc strong_nets {nets} {
+    lmap net $nets {
+        set weak 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {x(1|2)(f|p|_)} [[[$iterm getInst] getMaster] getName]]} {
+                set weak 1
+            }
+        }
+        if {$weak} continue
+        set net
+    }
+}
 set scan_port [$block findNet scan_en]
 set lane_point [mean_point [concat {*}[lmap lane [array names bits] {set bits($lane)}]]]
-set shift [nearest_net [lsort -unique [buffered_nets $scan_port 0 0 5]] $lane_point]
-set shift_n [nearest_net [lsort -unique [buffered_nets $scan_port 0 1 5]] $lane_point]
+set shift [nearest_net [strong_nets [lsort -unique [buffered_nets $scan_port 0 0 5]]] $lane_point]
+set shift_n [nearest_net [strong_nets [lsort -unique [buffered_nets $scan_port 0 1 5]]] $lane_point]
 puts "scan enable: [$shift getName] and [$shift_n getName] inverted"
 
 # Event taps
