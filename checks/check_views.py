@@ -27,6 +27,9 @@ KNOWN_DIFFERENCES = {
                                "where flat timing counts the wire once in the driver's delay",
     ("egr_ready", "hold"): "the model's hold table gives a longer hold at the chip's slews than the flat path "
                            "to the egress flops (cause not traced further)",
+    ("scan_en", "hold"): "on the metal ECO layout of release 1.2, where scan_en also feeds the counters' read "
+                         "logic, the model's hold table gives less slack than the flat path to the scan "
+                         "enables (cause not traced further)",
 }
 # The differences that apply to the layout under check (--known), all of them unless named.
 known = dict(KNOWN_DIFFERENCES)
