@@ -15,6 +15,10 @@ for later metal-only fixes. The outline, the pins, the SRAMs and every base
 cell that the ECO kept stand where release 1.0 put them. The section
 "Changes from release 1.0" says what the chip must take again.
 
+Release 1.2, which makes ``CNT_SAT`` clear on read as a metal-only ECO on
+release 1.1's layout, is built and checked but not signed off. The section
+"Release 1.2" gives what it changes and what the chip would take again.
+
 Clocks and resets
 -----------------
 
@@ -444,5 +448,35 @@ Changes from release 1.0
   the constraints, and must time, simulate and merge the block again.
 - The scan chains are longer (Scan test) and the spare cells are new (Spare
   cells).
+
+Release 1.2
+-----------
+
+Release 1.2 is made from release 1.1's layout with metal alone: every cell
+keeps its master, place and orientation, and only V1 to V4 and M2 to M5
+change. It is not signed off (README), so the chip should integrate release
+1.1 until it is.
+
+- ``CNT_SAT[l]`` becomes clear on read. A read returns the count and loads
+  the counter with the events of that ``clk`` cycle, so software sums its
+  reads and loses nothing; writes are ignored. Drivers that cleared the
+  counter by a write after each read of release 1.1 keep working, since the
+  write now does nothing and the read has already restarted the count.
+- A configuration reset from the ``cfg_clk`` cycle after a ``CNT_SAT``
+  request is taken up to ``reg_ack`` loses that read's count (interface
+  document).
+- The core reset's new loads of release 1.1 sit behind two spare buffers, so
+  ``egr_valid``, ``ing_smp_ready`` and ``ing_sec_ready`` regain 45 to 56 ps
+  of setup slack at SS at the chip's budgets (73.1, 93.7 and 100.2 ps,
+  against 87.2, 115.5 and 124.5 ps in release 1.0).
+- ``scan_en`` now also selects the scan input of the counters' two low bits
+  during a read in operation, so it must stay low in operation as before, and
+  its input arcs change.
+- 29 spare cells are used, all but two in the register block's clusters;
+  631 stay free, and no spare flop is used. The farthest core point from a
+  free spare of each kind is unchanged within 0.1 um (40.4 to 41.1 um).
+- The chip would take again the timing models, the netlist, the GDS and the
+  SPEF, and time, simulate and merge the block again. The abstract and the
+  constraints are those of release 1.1.
 
 The state of sign-off and the measured results are given in the README.

@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Version 1.2 (not released)
+--------------------------
+
+Release 1.2 of ``bsc`` makes ``CNT_SAT[l]`` clear on read: a read returns
+the count and loads the counter with the saturation events of the same
+``clk`` cycle, so no event is lost between software's reads, and writes to
+``CNT_SAT`` are ignored. The interface document and the specification give
+the change and what release 1.1 did. It is built as a metal-only ECO on the
+routed layout of release 1.1 from the spare cells that release 1.1 placed
+(``make metal``, ``runs/51-metal-eco.rst``), and it moves the core reset's
+new loads of release 1.1 off the bypass net that ``egr_valid``,
+``ing_smp_ready`` and ``ing_sec_ready`` read.
+
+The RTL and scripts of releases 1.0 and 1.1 are unchanged. The RTL, model
+and bench change of release 1.2 is a second set of patches in
+``eco/metal/``, which make applies after those of release 1.1, and
+``signoff/bsc_metal.toml`` signs the layout off with the same locked limits,
+a frozen table on release 1.1's routed layout and its own goals.
+
+Release 1.2 is not signed off. The whole sign-off with ``--record`` on the metal ECO layout gives SIGNOFF OPEN, 29 checks passed (run 51, ``runs/51-metal-eco.rst``): setup +1.7 ps and hold +9.4 ps, the own checks passing on the layout and its views, and one item open, the frozen check's ``layer/M1``, which reads every new V1 via on a cell pin as an M1 change; ``make metal-check-m1`` shows that no M1 shape changes, and the item stands as a ``tool:`` row in ``signoff/pending``. The release run with ``--release``, the DRC windows beyond sign-off's default draw, and the clean rebuild of all three layouts by ``make signoff`` have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+   * - Spares used
+     - 29 of 660 (2 buffers, 4 inverters, 4 NAND2, 5 NOR2, 4 AOI22, 2 OAI22,
+       3 XOR2, 5 AO22), no flop
+   * - Nets edited (``nets_rerouted`` bound)
+     - 66
+   * - Masks changed from release 1.1
+     - V1, V2, V3, V4 and M2, M3, M4, M5; no shape added or removed on M1,
+       V5, M6, V6, M7 or any base layer
+   * - Setup, hold (sign-off, SS and FF)
+     - +1.7 ps, +9.4 ps
+   * - Port setup at SS at the chip's budgets: ``egr_valid``,
+       ``ing_smp_ready``, ``ing_sec_ready``
+     - 73.1, 93.7, 100.2 ps (release 1.0: 87.2, 115.5, 124.5; release 1.1:
+       28.5, 38.0, 50.6)
+
+What changes for the chip:
+
+- The Liberty views change in the three port arcs above and in the arcs of
+  ``scan_en``, which now also feeds the counters' read logic. The abstract
+  (``bsc.lef``) keeps release 1.0's outline and pins.
+- The netlist connects 29 spare cells and moves pins of base cells onto new
+  nets; no instance is added or removed, so instance names stand.
+- The GDS differs from release 1.1 in V1 to V4 and M2 to M5 only.
+
+Estimates and open items:
+
+- As in release 1.1, figures that include SRAM timing or power rest on the
+  kit's typical-only SRAM views, and the IR drop assumes chip M8 straps at
+  a 20 um pitch.
+- The frozen check's ``layer/M1`` item is open as a ``tool:`` row; the own
+  check ``make metal-check-m1`` stands in.
+- The port slack misses its target of 10 ps within release 1.0 by 4 to 14
+  ps.
+- The flow's own extraction reads the counters 14.6 ps short where sign-off
+  passes them by 1.7 ps.
+- Only sign-off's default DRC draw (63 windows) ran on the layout.
+- The release run and the clean rebuild have not been run.
+
 Version 1.1
 -----------
 

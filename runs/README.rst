@@ -238,6 +238,15 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0
      - 56.1% utilization
+   * - ``49-mutant-draws``
+     - mutant draws at seeds 2 to 4 on the benches of releases 1.0, 1.1 and
+       1.2: better tests, proofs of equal survivors, listed misses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``50-own-check-faults``
      - chain rule over every flop with a plain-flop fault, DRC plant on 95
        ECO windows (87 flagged, 8 bars on M2 rails), sign-off DRC draw again
@@ -248,3 +257,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - -
      - 0 (63 windows)
      - -
+   * - ``51-metal-eco``
+     - metal-only ECO of release 1.2 on release 1.1's layout, own checks,
+       views, whole sign-off with --record: SIGNOFF OPEN on the frozen
+       check's ``tool:`` row only
+     - +1.7
+     - 0
+     - +9.4
+     - 0
+     - 0 (router), 0 non-stock markers (63 windows)
+     - 56.1% utilization

@@ -33,3 +33,20 @@ bsc_eco,setup_slack_ns,0.022036
 bsc_eco,synth_cells,47579
 bsc_eco,timed_endpoints,48649
 bsc_eco,wire_length_um,451890
+bsc_metal,bench_cycles,56196
+bsc_metal,bench_ingress_rate_pct,94.2
+bsc_metal,bench_window_end_ns,48690.1
+bsc_metal,bench_window_start_ns,12839.4
+bsc_metal,cell_area_um2,8331.61
+bsc_metal,core_area_um2,27629.7
+bsc_metal,die_area_um2,29113.3
+bsc_metal,excepted_endpoints,2516
+bsc_metal,exceptions,15
+bsc_metal,hold_slack_ns,0.009414
+bsc_metal,max_delays_ns,4.889
+bsc_metal,period_ns,0.889
+bsc_metal,power_mw,46.0274
+bsc_metal,setup_slack_ns,0.001718
+bsc_metal,synth_cells,47621
+bsc_metal,timed_endpoints,48649
+bsc_metal,wire_length_um,453016
