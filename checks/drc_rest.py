@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for cuts, reports and logs")
     parser.add_argument("--jobs", type=int, default=2, help="deck runs side by side")
     parser.add_argument("--seconds", type=int, default=1200, help="time-out of one deck run")
+    parser.add_argument("--wide-seconds", type=int, default=3600,
+                        help="time-out of one deck run on a wide cut, which holds about 30 times the shapes")
     parser.add_argument("--windows", help="only these windows, as 'column,line column,line'")
     parser.add_argument("--plant", action="store_true",
                         help="add an M2 width fault to every cut (the check must then fail)")
@@ -196,14 +198,14 @@ def main():
         shapes = cut_window(layout, cut, name + ".gds", args.plant)
         jobs[(column, line)] = (core, name, shapes)
 
-    def run_all(work):
+    def run_all(work, seconds):
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {pool.submit(run_deck, args.deck, name + ".gds", name + ".lyrdb", name + ".log",
-                                   args.seconds): window for window, (_, name, _) in work.items()}
+                                   seconds): window for window, (_, name, _) in work.items()}
             return {futures[future]: future.result()
                     for future in concurrent.futures.as_completed(futures)}
 
-    results = run_all(jobs)
+    results = run_all(jobs, args.seconds)
     wide = {}
     for window, (core, name, _) in jobs.items():
         if results[window][0] is None and any(
@@ -215,7 +217,7 @@ def main():
     if wide:
         print(f"cut again with a {WIDE_MARGIN_UM:g} um margin for {' '.join(sorted(WIDE_RULES))}: "
               + " ".join(f"{x},{y}" for x, y in sorted(wide)))
-        results.update(run_all(wide))
+        results.update(run_all(wide, args.wide_seconds))
         jobs.update(wide)
 
     failed = False
