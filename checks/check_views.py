@@ -31,8 +31,9 @@ KNOWN_DIFFERENCES = {
                          "logic, the model's hold table gives less slack than the flat path to the scan "
                          "enables (cause not traced further)",
 }
-# The differences that apply to the layout under check (--known), all of them unless named.
-known = dict(KNOWN_DIFFERENCES)
+# The differences that apply to the layout under check, each named by --known: a layout names its own,
+# so that a difference listed for one layout cannot stand unlisted, or stale, on another.
+known = {}
 
 
 class ViewError(Exception):
@@ -421,16 +422,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="s for each timing session")
     parser.add_argument("--clock-ports", nargs="*", default=["clk", "cfg_clk"])
     parser.add_argument("--no-timing", action="store_true")
-    parser.add_argument("--known", action="append", metavar="PORT:CHECK",
-                        help="a listed difference that applies to this layout; all of them when none is given")
+    parser.add_argument("--known", action="append", metavar="PORT:CHECK", required=True,
+                        help="a listed difference that applies to this layout, once for each")
     args = parser.parse_args()
-    if args.known:
-        known.clear()
-        for entry in args.known:
-            port, _, check = entry.rpartition(":")
-            if (port, check) not in KNOWN_DIFFERENCES:
-                sys.exit(f"--known {entry}: no such listed difference")
-            known[(port, check)] = KNOWN_DIFFERENCES[(port, check)]
+    for entry in args.known:
+        port, _, check = entry.rpartition(":")
+        if (port, check) not in KNOWN_DIFFERENCES:
+            sys.exit(f"--known {entry}: no such listed difference")
+        known[(port, check)] = KNOWN_DIFFERENCES[(port, check)]
 
     misses = []
     try:
