@@ -454,8 +454,9 @@ Release 1.2
 
 Release 1.2 is made from release 1.1's layout with metal alone: every cell
 keeps its master, place and orientation, and only V1 to V4 and M2 to M5
-change. It is not signed off (README), so the chip should integrate release
-1.1 until it is.
+change. It is not signed off (README): its release run fails on one item
+of the sign-off command's frozen check, which reads the new V1 vias on cell
+pins as M1 changes, so the chip should integrate release 1.1 until it is.
 
 - ``CNT_SAT[l]`` becomes clear on read. A read returns the count and loads
   the counter with the events of that ``clk`` cycle, so software sums its

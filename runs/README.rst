@@ -267,3 +267,14 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router), 0 non-stock markers (63 windows)
      - 56.1% utilization
+   * - ``52-release-1.2``
+     - DRC windows of the metal ECO layout (12 sign-off draws, the flow's deck
+       on the other 105), the frozen check tried again, clean ``make
+       signoff`` of c3f2f95 with the release bars: releases 1.0 and 1.1 PASS,
+       release 1.2 FAIL on the ``tool:`` row only
+     - +1.7
+     - 0
+     - +9.4
+     - 0
+     - 0 (router), 0 non-stock markers (315 windows)
+     - 56.1% utilization
