@@ -15,7 +15,7 @@ METAL_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(METAL_VERIF_DIR) \
 .PHONY: metal-cell-models metal-bench-cases metal-scan-shift metal-fourstate metal-power-ratio
 
 metal-own-checks: metal-check-model metal-check-cells metal-check-ir-sources metal-check-floorplan \
-	metal-scan-shift metal-fourstate metal-power-ratio check-metal-goal metal-check-m1
+	metal-scan-shift metal-fourstate metal-power-ratio check-metal-goal metal-check-m1 metal-eq-capture
 
 metal-check-model: metal-src
 	rm -rf $(METAL_CHECKS_DIR)/cases
@@ -68,6 +68,25 @@ metal-power-ratio: metal-cell-models metal-bench-cases $(METAL_VERIF_DIR)/bench.
 metal-check-m1:
 	python3 checks/held_m1.py $(ECO_PNR_DIR)/6_final.def $(METAL_PNR_DIR)/6_final.def --tech-lef $(METAL_TECH_LEF) \
 		--cell-lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
+
+# CAPTURE IN TEST MODE
+# Sign-off's equivalence holds scan_mode at 0. Bits 0 and 1 of each counter load through their scan
+# multiplexer on a read, with a select that takes the core reset, and in scan_mode that reset
+# bypasses its synchronizer. This run compares the layout's netlist with the release 1.2 RTL from
+# reset, with scan_en held at 0 and scan_mode free, so every capture cycle of a test from a reachable
+# state is covered.
+METAL_EQ_DIR = $(METAL_DIR)/eq
+
+.PHONY: metal-eq-capture
+metal-eq-capture: RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(METAL_SRC)/files.f)
+metal-eq-capture: metal-src
+	test -s $(METAL_NETLIST) || { echo "$(METAL_NETLIST) does not exist"; exit 1; }
+	test -d $(METAL_SYNTH_DIR)/stages || { echo "$(METAL_SYNTH_DIR)/stages does not exist"; exit 1; }
+	mkdir -p $(METAL_EQ_DIR)
+	$(call reference,$(METAL_EQ_DIR)/capture_reference.v,$(LANES),$(EQ_PLACE_DROPPED))
+	@$(call equivalence,$(METAL_EQ_DIR)/capture,$(EQ_PLACE_JOB),$(METAL_EQ_DIR)/capture_reference.v,$(METAL_NETLIST),$(METAL_SYNTH_DIR)/stages,$(EQ_PLACE_DROPPED)) \
+		|| { echo "MISS capture: $(METAL_NETLIST) is not proved equal to the release 1.2 RTL with scan_en at 0"; exit 1; }
+	@echo "CAPTURE EQUIVALENT"
 
 # REROUTED NETS BOUND
 # The nets_rerouted goal of the release 1.2 configuration must be the number of nets in the ECO
