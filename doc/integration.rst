@@ -473,6 +473,11 @@ pins as M1 changes, so the chip should integrate release 1.1 until it is.
 - ``scan_en`` now also selects the scan input of the counters' two low bits
   during a read in operation, so it must stay low in operation as before, and
   its input arcs change.
+- In a capture cycle those two bits load from the event logic when a read is
+  taken. With ``scan_en`` low, the netlist is proved equal to the RTL from
+  reset with ``scan_mode`` high or low (``runs/53-release-1.2-capture.rst``).
+  Test patterns should be generated from the netlist, since capture from
+  states that the block cannot reach is not compared.
 - 29 spare cells are used, all but two in the register block's clusters;
   631 stay free, and no spare flop is used. The farthest core point from a
   free spare of each kind is unchanged within 0.1 um (40.4 to 41.1 um).

@@ -20,7 +20,7 @@ and bench change of release 1.2 is a second set of patches in
 ``signoff/bsc_metal.toml`` signs the layout off with the same locked limits,
 a frozen table on release 1.1's routed layout and its own goals.
 
-Release 1.2 is not signed off. Its release candidate is commit c3f2f95. The whole sign-off with ``--record`` on the metal ECO layout gave SIGNOFF OPEN, 29 checks passed (run 51), and ``make signoff`` with the release bars from a clean checkout of c3f2f95 gave SIGNOFF FAIL on the same layout with 29 checks passed and the same figures, while releases 1.0 and 1.1, rebuilt in the same run, gave SIGNOFF PASS (run 52, ``runs/52-release-1.2.rst``). The one item that fails is the frozen check's ``layer/M1``, which reads every new V1 via on a cell pin as an M1 change; ``make metal-check-m1`` shows that no M1 shape changes, the item stands as a ``tool:`` row in ``signoff/pending``, and that row alone stops the release bar. Setup +1.7 ps and hold +9.4 ps in sign-off, the own checks pass on the layout and its views, and all 315 DRC windows are checked, 210 by sign-off's draws and 105 by the flow's deck on cuts.
+Release 1.2 is not signed off. Its release candidate is commit 344773c. The whole sign-off with ``--record`` on the metal ECO layout gave SIGNOFF OPEN, 29 checks passed (run 51), and ``make signoff`` with the release bars from a clean checkout of 344773c gave SIGNOFF FAIL on the same layout with 29 checks passed and the same figures, while releases 1.0 and 1.1, rebuilt in the same run, gave SIGNOFF PASS (run 53, ``runs/53-release-1.2-capture.rst``; run 52 gave the same for c3f2f95). The one item that fails is the frozen check's ``layer/M1``, which reads every new V1 via on a cell pin as an M1 change; ``make metal-check-m1`` shows that no M1 shape changes, the item stands as a ``tool:`` row in ``signoff/pending``, and that row alone stops the release bar. Setup +1.7 ps and hold +9.4 ps in sign-off, the own checks pass on the layout and its views, and all 315 DRC windows are checked, 251 by sign-off's draws and 64 by the flow's deck on cuts.
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +61,18 @@ Estimates and open items:
 - The frozen check's ``layer/M1`` item is open as a ``tool:`` row, and it
   alone stops the release bar; the own check ``make metal-check-m1`` stands
   in.
-- Sign-off's own DRC has not run on 105 of the 315 windows (pending row
+- Sign-off's own DRC has not run on 64 of the 315 windows (pending row
   ``metal_drc_windows``); the flow's deck passed them on cuts.
 - The port slack misses its target of 10 ps within release 1.0 by 4 to 14
   ps.
 - The flow's own extraction reads the counters 14.6 ps short where sign-off
   passes them by 1.7 ps.
 - Bits 0 and 1 of each counter load through their flops' scan multiplexer
-  during a read; the scan shift check covers shifting, not a test's capture
-  cycle.
+  during a read. ``make metal-eq-capture`` proves the layout's netlist equal
+  to the RTL from reset with ``scan_en`` low in either mode, so capture from
+  every reachable state is covered (run 53), but capture from a state that
+  the block cannot reach, as a test pattern may load, is not compared with
+  ``scan_mode`` high.
 
 Version 1.1
 -----------

@@ -278,3 +278,15 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router), 0 non-stock markers (315 windows)
      - 56.1% utilization
+   * - ``53-release-1.2-capture``
+     - Capture in test mode proved from every reachable state (``make
+       metal-eq-capture``, planted fault caught), 24 more DRC draws (251 of
+       315 windows), the frozen check tried again, clean ``make signoff`` of
+       344773c with the release bars: releases 1.0 and 1.1 PASS, release 1.2
+       FAIL on the ``tool:`` row only
+     - +1.7
+     - 0
+     - +9.4
+     - 0
+     - 0 (router), 0 non-stock markers (315 windows)
+     - 56.1% utilization
