@@ -1,6 +1,7 @@
 name,figure,value
 bsc,bench_cycles,56088
 bsc,bench_ingress_rate_pct,94.2
+bsc,bench_offered_pct,64.99
 bsc,bench_window_end_ns,48690.1
 bsc,bench_window_start_ns,12839.4
 bsc,cell_area_um2,8165.38
@@ -18,6 +19,7 @@ bsc,timed_endpoints,48231
 bsc,wire_length_um,444345
 bsc_eco,bench_cycles,56196
 bsc_eco,bench_ingress_rate_pct,94.2
+bsc_eco,bench_offered_pct,64.99
 bsc_eco,bench_window_end_ns,48690.1
 bsc_eco,bench_window_start_ns,12839.4
 bsc_eco,cell_area_um2,8331.61
@@ -35,6 +37,7 @@ bsc_eco,timed_endpoints,48649
 bsc_eco,wire_length_um,451890
 bsc_metal,bench_cycles,56196
 bsc_metal,bench_ingress_rate_pct,94.2
+bsc_metal,bench_offered_pct,64.99
 bsc_metal,bench_window_end_ns,48690.1
 bsc_metal,bench_window_start_ns,12839.4
 bsc_metal,cell_area_um2,8331.61
