@@ -394,7 +394,7 @@ Release 1.2 review
 The plan of release 1.2 (clear-on-read saturation counters made as a
 metal-only ECO on the routed layout of release 1.1, from its spare cells)
 has five findings, all taken into the plan before the ECO script was
-written.
+written. A sixth (K6) came from the release's own sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,59 @@ written.
      - The ``nets_rerouted`` goal of ``signoff/bsc_metal.toml``, generated
        by ``eco/metal_goal.py`` and held by ``make check-metal-goal``, which
        fails on a bound raised by one
+   * - K6
+     - A used spare's output pin has no via, so joining it to its net lands a
+       new V1 via on the pin's M1. The frozen check counts a via as a shape
+       of both layers that it joins, so the 58 new V1 vias read as M1
+       changes and ``layer/M1`` fails, although no M1 wire changes. No
+       metal ECO that uses a spare can pass that item.
+     - high
+     - The item stays open as the ``tool:`` row
+       ``bsc_metal:frozen:layer/M1``, the project's own M1 mask check
+       stands in, and release 1.2 is released with the row open and
+       ``bsc_metal`` not signed off. M1 stays in the frozen table (G2).
+     - Frozen check of the release 1.2 sign-off runs (runs 51 to 53, the
+       same 58 places each time), and ``make metal-check-m1``, which passes
+       on the layout and fails on the planted fault ``metal_via_off_pin``
+       (a V1 via moved 60 nm off its pin)
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (the 1.25 GHz speed grade, a new implementation
+from synthesis with the abstract of release 1.2) has five findings, all
+taken into the plan. G1, G3 and G5 concern the grade's implementation and
+get their rows with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G2
+     - Run 53 fails only on ``layer/M1``, a listed ``tool:`` row. With M1
+       taken out of release 1.2's frozen table, the same byte-equal layout
+       would give SIGNOFF PASS although nothing in it changed.
+     - high
+     - M1 stays in the table, the ``tool:`` row stays with the own M1 mask
+       check standing in, and the release goes on with the row open (K6).
+       The same holds for any later metal-only fix.
+     - ``signoff/bsc_metal.toml``, which names M1, V5, M6, V6 and M7 under
+       ``[frozen]``, and the row in ``signoff/pending``
+   * - G4
+     - The bench offers samples on 13 of 20 cycles in ``workload`` and 13 of
+       40 in ``partial`` at any period. At 800 ps that is 812.5 million
+       samples a second, 10.7% above the rated 733.8 million, and the idle
+       and partial ratios would read about a point low.
+     - low
+     - The bench takes the pattern as ``+offered=N/M``, defaulting to 13/20
+       and 13/40, and the specification derives it from the rated load and
+       the period; the grade's power runs use 47 of 80 and 47 of 160.
+     - ``FIGURE offered_pct`` of both power runs: 64.99% and 32.44% at the
+       defaults, 58.63% and 29.43% at 800 ps with 47 of 80 and 47 of 160
+       (run 54). The grade's idle and partial ratios are taken from these
+       runs once its routed layout exists.

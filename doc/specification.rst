@@ -422,13 +422,13 @@ database, with activity from three testbench runs.
      - Lanes in use
      - Limit against ``workload``
    * - ``workload``
-     - 8 streams, one symbol in 13-PRB sections, samples offered 13 of every
-       20 cycles (65%), ``egr_ready`` high
+     - 8 streams, one symbol in 13-PRB sections, samples offered at the
+       rated load (13 of every 20 cycles at 889 ps), ``egr_ready`` high
      - 4
      -
    * - ``partial``
-     - 4 streams at the same rate per stream, samples offered 13 of every 40
-       cycles (32.5%)
+     - 4 streams at the same rate per stream (13 of every 40 cycles at
+       889 ps)
      - 2 (lanes 0 and 1)
      - 45%
    * - ``idle``
@@ -438,6 +438,33 @@ database, with activity from three testbench runs.
 
 Back-to-back traffic is used only for the throughput figure. The measured
 ratios are recorded in ``runs/``.
+
+The offered pattern follows from the rated load, which is eight streams of
+the 100 MHz carrier at 733.8 million samples a second (see Throughput), and
+from the core period T. The rated share of cycles is s = 733.8e6 x T. The
+``workload`` run offers a sample on the first N of every M cycles, where M
+is the smallest multiple of 20 for which N = round(s x M) gives N / M within
+0.5% of s. The ``partial`` run offers N of every 2M cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period
+     - Rated share s
+     - ``workload``
+     - ``partial``
+   * - 889 ps
+     - 65.2%
+     - 13 of 20 (65.0%)
+     - 13 of 40 (32.5%)
+   * - 800 ps
+     - 58.7%
+     - 47 of 80 (58.75%)
+     - 47 of 160 (29.38%)
+
+At 800 ps the patterns of 20, 40 and 60 cycles miss s by 2.2%, 2.1% and
+0.6%, so 80 is the first that fits. The bench offers 13 of 20 and 13 of 40
+unless ``+offered=N/M`` gives the run its pattern (see Testbench).
 
 Scan
 ----
@@ -484,6 +511,47 @@ listed in the integration notes (Pins). Signals use M1 to M7. The power grid
 has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7 vertical
 straps that are the block's supply pins. The M5 straps cross the SRAMs to
 reach their M4 supply pins. M8 and M9 are left for the chip's grid.
+
+Testbench
+---------
+
+The bench ``tb/bsc_tb.sv`` drives the ports alone and checks every egress
+word and register read against the model's cases in ``tests/cases/``. A run
+is chosen by ``+test=NAME``, and ``+period_ns`` sets the core period (889 ps
+by default). Two more options serve runs at another core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Effect
+   * - ``+offered=N/M``
+     - 13/20 in ``workload``, 13/40 in ``partial``
+     - Samples are offered on the first N of every M cycles. Only these two
+       runs take it, and a pattern that is not 1 <= N <= M <= 1000 fails the
+       run.
+   * - ``+cfg_period_ns=P``
+     - 4.0
+     - Period of ``cfg_clk``. It must be a whole number of ps within 1% of
+       4.0 ns, or the run fails.
+
+Each of the two power runs prints ``FIGURE offered_pct``, the share of cycles
+on which a sample was offered. It is taken over whole periods of the
+pattern, from the one that holds the first offer to the one that holds the
+last transfer, so it falls below N / M only where the block holds the source
+back.
+
+``cfg_clk`` starts 1.3705 ns after ``clk`` with a high phase of 2.0 ns, and
+the low phase takes the rest of P. With P in whole ps no edge of ``cfg_clk``
+meets an edge of ``clk``. Against 889 ps its phase alternates between two
+values half a core period apart and drifts by 0.5 ps every two cycles, so a
+long run meets every phase. A core period of 800 ps divides 4.0 ns, and the
+two clocks would keep one phase for the whole run. In release 1.2's bench the
+conservation part of the ``errors`` run then never reads ``CNT_SAT`` in a
+cycle with a saturation event, and fails. Runs at 800 ps therefore set
+``+cfg_period_ns=4.013``, which moves the phase by 13 ps each ``cfg_clk``
+cycle, through a whole core period in about 62 cycles.
 
 Sizes and margins
 -----------------

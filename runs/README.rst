@@ -290,3 +290,14 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router), 0 non-stock markers (315 windows)
      - 56.1% utilization
+   * - ``54-offered-load``
+     - Bench options for the offered pattern and the ``cfg_clk`` period,
+       every run of the three benches at 889 and 800 ps (release 1.2's
+       ``errors`` run fails at 800 ps with ``cfg_clk`` at 4.0 ns), frozen
+       check tried again on the metal ECO layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
