@@ -1,18 +1,18 @@
 Release notes
 =============
 
-Version 1.2 (not released)
---------------------------
+Version 1.2
+-----------
 
-Release 1.2 of ``bsc`` makes ``CNT_SAT[l]`` clear on read: a read returns
-the count and loads the counter with the saturation events of the same
-``clk`` cycle, so no event is lost between software's reads, and writes to
-``CNT_SAT`` are ignored. The interface document and the specification give
-the change and what release 1.1 did. It is built as a metal-only ECO on the
-routed layout of release 1.1 from the spare cells that release 1.1 placed
-(``make metal``, ``runs/51-metal-eco.rst``), and it moves the core reset's
-new loads of release 1.1 off the bypass net that ``egr_valid``,
-``ing_smp_ready`` and ``ing_sec_ready`` read.
+Release 1.2 of ``bsc`` is commit 344773c. It makes ``CNT_SAT[l]`` clear on
+read: a read returns the count and loads the counter with the saturation
+events of the same ``clk`` cycle, so no event is lost between software's
+reads, and writes to ``CNT_SAT`` are ignored. The interface document and the
+specification give the change and what release 1.1 did. It is built as a
+metal-only ECO on the routed layout of release 1.1 from the spare cells that
+release 1.1 placed (``make metal``, ``runs/51-metal-eco.rst``), and it moves
+the core reset's new loads of release 1.1 off the bypass net that
+``egr_valid``, ``ing_smp_ready`` and ``ing_sec_ready`` read.
 
 The RTL and scripts of releases 1.0 and 1.1 are unchanged. The RTL, model
 and bench change of release 1.2 is a second set of patches in
@@ -20,7 +20,24 @@ and bench change of release 1.2 is a second set of patches in
 ``signoff/bsc_metal.toml`` signs the layout off with the same locked limits,
 a frozen table on release 1.1's routed layout and its own goals.
 
-Release 1.2 is not signed off. Its release candidate is commit 344773c. The whole sign-off with ``--record`` on the metal ECO layout gave SIGNOFF OPEN, 29 checks passed (run 51), and ``make signoff`` with the release bars from a clean checkout of 344773c gave SIGNOFF FAIL on the same layout with 29 checks passed and the same figures, while releases 1.0 and 1.1, rebuilt in the same run, gave SIGNOFF PASS (run 53, ``runs/53-release-1.2-capture.rst``; run 52 gave the same for c3f2f95). The one item that fails is the frozen check's ``layer/M1``, which reads every new V1 via on a cell pin as an M1 change; ``make metal-check-m1`` shows that no M1 shape changes, the item stands as a ``tool:`` row in ``signoff/pending``, and that row alone stops the release bar. Setup +1.7 ps and hold +9.4 ps in sign-off, the own checks pass on the layout and its views, and all 315 DRC windows are checked, 251 by sign-off's draws and 64 by the flow's deck on cuts.
+Release 1.2 is released with one sign-off item open, so ``bsc_metal`` is not
+signed off. Its clean rebuild is run 53
+(``runs/53-release-1.2-capture.rst``): ``make signoff`` with the release
+bars from a clean checkout of 344773c gave SIGNOFF PASS on releases 1.0 and
+1.1, rebuilt in the same run, and SIGNOFF FAIL on the metal ECO layout with
+29 checks passed. The whole sign-off with ``--record`` on the same layout
+had given SIGNOFF OPEN with the same figures (run 51).
+
+The one item that fails is the frozen check's ``layer/M1``, listed as the
+``tool:`` row ``bsc_metal:frozen:layer/M1``. The check counts a via as a
+shape of both layers that it joins, so the new V1 vias on the used spares'
+M1 pins read as M1 changes at 58 places, and no metal ECO that uses a spare
+can pass it. M1 stays among the held layers. ``make metal-check-m1`` stands
+in and shows that no M1 wire changes and that the M1 of every V1 via added
+or removed lies inside its pin's M1, and it fails on a via moved 60 nm off
+its pin. Setup +1.7 ps and hold +9.4 ps in sign-off, the own checks pass on
+the layout and its views, and all 315 DRC windows are checked, 251 by
+sign-off's draws and 64 by the flow's deck on cuts.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +77,14 @@ Estimates and open items:
   a 20 um pitch.
 - The frozen check's ``layer/M1`` item is open as a ``tool:`` row, and it
   alone stops the release bar; the own check ``make metal-check-m1`` stands
-  in.
+  in. It was tried again in runs 52, 53 and 54 with the same 58 places.
 - Sign-off's own DRC has not run on 64 of the 315 windows (pending row
   ``metal_drc_windows``); the flow's deck passed them on cuts.
 - The port slack misses its target of 10 ps within release 1.0 by 4 to 14
-  ps.
+  ps (73.1, 93.7 and 100.2 ps against 87.2, 115.5 and 124.5 ps). The
+  bypass net keeps the stump of the cut stub with the spare buffer's input
+  on it, and the rest is the ports' own release 1.1 logic, which a change
+  in metal cannot move.
 - The flow's own extraction reads the counters 14.6 ps short where sign-off
   passes them by 1.7 ps.
 - Bits 0 and 1 of each counter load through their flops' scan multiplexer
