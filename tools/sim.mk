@@ -55,7 +55,9 @@ scan-shift: $(CELL_MODELS)
 # FOUR-STATE
 # The idle run of the bench under a wrapper that checks the control outputs at every edge of either
 # clock after both resets, and that the run starts from X.
-FOURSTATE_RUN = -f $(BENCH_LIST) tests/fourstate/bsc_fourstate_tb.sv --top bsc_fourstate_tb +test=idle +seed=1
+# BENCH_ARGS are added to every bench run here, a speed grade's clock periods for example.
+BENCH_ARGS ?=
+FOURSTATE_RUN = -f $(BENCH_LIST) tests/fourstate/bsc_fourstate_tb.sv --top bsc_fourstate_tb +test=idle +seed=1 $(BENCH_ARGS)
 fourstate_passed = grep -q '^BENCH PASS' $(1) && grep -q '^FOURSTATE PASS' $(1)
 
 fourstate: fourstate-rtl fourstate-synth fourstate-layout
@@ -84,7 +86,8 @@ fourstate-layout: $(CELL_MODELS)
 POWER_RUNS = workload partial idle
 POWER_DIR = $(VERIF_DIR)/power
 POWER_STAGE = $(basename $(GATE_NETLIST))
-POWER_SDC = constraints/bsc_func.sdc
+POWER_SDC ?= constraints/bsc_func.sdc
+# POWER_ARGS_<run> are added to that run, an offered pattern for example.
 
 .PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.window $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.saif
 
@@ -109,7 +112,7 @@ $(POWER_DIR)/netlist.v: FORCE
 $(POWER_DIR)/layout.sha256: $(POWER_DIR)/netlist.v ;
 
 $(POWER_DIR)/%.bench.log: $(POWER_DIR)/netlist.v $(CELL_MODELS)
-	$(call gate_sim,$<) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 > $@.partial 2>&1 \
+	$(call gate_sim,$<) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 $(BENCH_ARGS) $(POWER_ARGS_$*) > $@.partial 2>&1 \
 		|| { tail -n 20 $@.partial; exit 1; }
 	grep -q '^BENCH PASS' $@.partial
 	mv $@.partial $@
@@ -122,7 +125,7 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log
 
 $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window $(POWER_DIR)/netlist.v $(CELL_MODELS)
 	read start end < $<; \
-	$(call gate_sim,$(POWER_DIR)/netlist.v) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 \
+	$(call gate_sim,$(POWER_DIR)/netlist.v) -f $(BENCH_LIST) --top bsc_tb +test=$* +seed=1 $(BENCH_ARGS) $(POWER_ARGS_$*) \
 		--activity $@.partial --activity-scope bsc_tb.dut --activity-from $$start -timeout $$end \
 		--status $(POWER_DIR)/$*.status --status-ended > $(POWER_DIR)/$*.activity.log 2>&1 || true; \
 	if grep -q 'BENCH FAIL\|ERROR' $(POWER_DIR)/$*.activity.log || ! grep -qx "timeout $$end" $(POWER_DIR)/$*.status; then \

@@ -5,6 +5,7 @@ array set setting {
     files rtl/files.f
     sdc constraints/bsc_func.sdc
     out build/synth
+    dont_use ""
 }
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> name value] || ![info exists setting($name)]} {
@@ -33,6 +34,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # Scan flops are swapped in after the floorplan, so synthesis maps to their plain twins only. DFFHQx4
 # has no scan twin, and the flops all come from LVT.
 set_dont_use {SDF* DFFHQx4_* DFFL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+if {$setting(dont_use) ne ""} {
+    set_dont_use [split $setting(dont_use) ,]
+}
 
 # REGISTERS
 # Registers keep their names and stored polarity, so equivalence and sign-off can pair them.

@@ -1,8 +1,8 @@
 # SYNTHESIS
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# $(call synthesize,FOLDER,LANES[,FILE_LIST]): netlist, reference, stages and reports into FOLDER
-synthesize = gatesyn tools/synth.tcl lanes=$(2) threads=$(THREADS) out=$(1) $(if $(3),files=$(3)) 2>&1 | tee $(1)/synth.log
+# $(call synthesize,FOLDER,LANES[,FILE_LIST[,SDC[,DONT_USE]]]): netlist, reference, stages and reports into FOLDER
+synthesize = gatesyn tools/synth.tcl lanes=$(2) threads=$(THREADS) out=$(1) $(if $(3),files=$(3)) $(if $(4),sdc=$(4)) $(if $(5),'dont_use=$(5)') 2>&1 | tee $(1)/synth.log
 
 SYNTH_SCRIPTS = tools/synth.tcl
 
@@ -28,6 +28,9 @@ reference = gatesyn ref --top bsc -G LANES=$(2) --threads $(THREADS) \
 # SIMULATION
 # $(call simulate,TEST,SEED[,FILE_LIST]): one testbench run, on rtl/files.f or another list
 simulate = poppy sim -f $(if $(3),$(3),rtl/files.f) $(SIM_MODELS) -f tb/bench.f --top bsc_tb --threads $(THREADS) --seed $(2) +test=$(1) +seed=$(2)
+
+# $(call unit_simulate,FILES,TOP,SEED): a unit testbench on its own file list
+unit_simulate = poppy sim $(1) --top $(2) --threads $(THREADS) --seed $(3) +seed=$(3)
 
 # LINT
 # The simulation models stand in for the kit cells and macros that the RTL instantiates.
