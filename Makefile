@@ -97,6 +97,22 @@ sim:
 lint:
 	$(lint_rtl)
 
+# EGRESS BACKPRESSURE
+# The directed egress testbench on the egress of release 1.2 and of the speed grade. EGRESS_UNITS can
+# name another copy.
+EGRESS_UNITS ?= $(BUILD)/metal/src/rtl/bsc_egress.sv $(BUILD)/g1250/src/rtl/bsc_egress.sv
+EGRESS_SEEDS = 1 2 3
+
+.PHONY: egress-test
+egress-test:
+	mkdir -p $(BUILD)/egress
+	for unit in $(EGRESS_UNITS); do test -s $$unit || { echo "$$unit does not exist"; exit 1; }; \
+		for seed in $(EGRESS_SEEDS); do log=$(BUILD)/egress/$$(echo $$unit | tr / _)_$$seed.log; \
+		$(call unit_simulate,rtl/bsc_clock_gate.sv $(SIM_MODELS) $$unit tests/egress/egress_tb.sv,egress_tb,$$seed) > $$log 2>&1 \
+			|| { grep -E 'FAIL|rror' $$log | head -n 5; echo "MISS egress $$unit seed $$seed"; exit 1; }; \
+		grep -q '^BENCH PASS' $$log || { echo "MISS egress $$unit seed $$seed"; exit 1; }; \
+		echo "$$unit seed $$seed: $$(grep -c '^CASE .* PASS' $$log) cases passed"; done; done
+
 # REFERENCE MODEL
 cases:
 	python3 model/gen_cases.py
@@ -215,10 +231,11 @@ check-abstract:
 # The hand-off SDC of each mode read back on the hand-off netlist and slow parasitics, against the
 # project's SDC of that mode on the same netlist. SDC_HANDOFF_DIR can point at a damaged copy.
 SDC_HANDOFF_DIR ?= $(CHECK_VIEWS_DIR)
+PROJECT_SDC_PREFIX ?= constraints/bsc_
 check-sdc:
 	mkdir -p $(CHECKS_DIR)/sdc
 	for mode in func shift; do for which in project handoff; do \
-		if [ $$which = project ]; then sdc=constraints/bsc_$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
+		if [ $$which = project ]; then sdc=$(PROJECT_SDC_PREFIX)$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
 		NETLIST=$(CHECK_VIEWS_DIR)/bsc.v SPEF=$(CHECK_VIEWS_DIR)/bsc_slow.spef SDC=$$sdc CORNER=slow \
 		openroad -exit -no_init -no_splash -threads $(THREADS) checks/sdc_readback.tcl \
 		> $(CHECKS_DIR)/sdc/$${mode}_$$which.log 2>&1 || { tail -n 3 $(CHECKS_DIR)/sdc/$${mode}_$$which.log; exit 1; }; \
@@ -228,7 +245,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff
+ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci
 
 FORCE:
 
@@ -240,3 +257,6 @@ include eco/eco.mk
 
 # RELEASE 1.2
 include eco/metal.mk
+
+# RELEASE 2.0
+include flow/g1250.mk

@@ -42,8 +42,11 @@ foreach macro $macros {
 }
 
 # DESIGN
+# SPEF=placement times a placed layout with estimated wires and ideal clocks, as the flow does
+# before the tree is built.
+set placed [expr {[setting SPEF ""] eq "placement"}]
 read_def [need DEF]
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc [need SDC]
 if {$mode eq "shift"} {
   # The clock gates' test enable is scan_mode & scan_en. Held at 1 by the mode's case analysis,
@@ -62,8 +65,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $scan_enables
   puts "NOTE shift mode: scan_en free, [llength $scan_enables] scan flop SE pins held at 1"
 }
-read_spef [need SPEF]
-set_propagated_clock [all_clocks]
+if {$placed} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef [need SPEF]
+  set_propagated_clock [all_clocks]
+}
 set_cmd_units -time ps
 
 # Classes, first match wins. A path is a port path when it starts or ends at a port, a crossing

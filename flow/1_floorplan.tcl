@@ -53,6 +53,9 @@ proc snap_up {value step} {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [snap_up [expr {sqrt($core_area * $core_aspect)}] $core_step]
 set core_height [snap_up [expr {$core_width / $core_aspect}] $core_step]
+if {[info exists fixed_core]} {
+    lassign $fixed_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
@@ -238,15 +241,37 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_order "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -pin_names [concat clk rst_n scan_en scan_mode $scan_order] -region bottom:*
-place_pins \
-    -hor_layers $pin_layers_horizontal \
-    -ver_layers $pin_layers_vertical \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -group_pins [ports ing_smp_*] \
-    -group_pins [ports ing_sec_*] \
-    -group_pins [ports egr_*] \
-    -group_pins [concat [ports reg_*] cfg_clk cfg_rst_n] \
-    -group_pins $scan_order
+if {[info exists pin_file]} {
+    # Each pin takes the layer and box that the pin table gives, and every signal pin must have one.
+    source $pin_file
+    set tech [ord::get_db_tech]
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        incr placed
+        if {![dict exists $reference_pins [$bterm getName]]} {
+            error "pin [$bterm getName] is not in $pin_file"
+        }
+        lassign [dict get $reference_pins [$bterm getName]] layer x0 y0 x1 y1
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus PLACED
+    }
+    if {$placed != [dict size $reference_pins]} {
+        error "$placed signal pins, but $pin_file holds [dict size $reference_pins]"
+    }
+    puts "pins: $placed signal pins from $pin_file"
+} else {
+    place_pins \
+        -hor_layers $pin_layers_horizontal \
+        -ver_layers $pin_layers_vertical \
+        -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+        -group_pins [ports ing_smp_*] \
+        -group_pins [ports ing_sec_*] \
+        -group_pins [ports egr_*] \
+        -group_pins [concat [ports reg_*] cfg_clk cfg_rst_n] \
+        -group_pins $scan_order
+}
 
 # CHECKS
 check_macros

@@ -176,6 +176,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_file
 global_connect
 
+# SPARES
+# The grade's spare clusters stand on the grid of release 1.1. They are kept from repair, and fixed
+# once legalized. A spare flop is left free, because the tree builder stops on a fixed flop.
+if {[info exists spare_clusters]} {
+    source flow/eco_helpers.tcl
+    place_spares $results_dir/spares.txt $spare_clusters
+    foreach inst $::eco_spares {
+        if {![string match *_flop [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^spare_\d+_\d+_low$} [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    global_connect
+}
+
 # SRAM CLOCK GATES
 # Each SRAM's own clock gate stands at its clock pin, so the gated clock wire stays short.
 foreach inst [$block getInsts] {
@@ -195,8 +214,14 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_stage 2_place.global
 
-# Every port gets a buffer of its own, and the electrical repair builds the scan_en tree.
+# Every port gets a buffer of its own, and the electrical repair builds the scan_en tree. The
+# smallest buffer otherwise taken is a hold delay cell, which repair does not size again, so a grade
+# may bar cells from the port buffers.
+if {[info exists port_buffer_dont_use]} {
+    set_dont_use $port_buffer_dont_use
+}
 buffer_ports
+restrict_cells
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 
@@ -204,6 +229,11 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists spare_clusters]} {
+    foreach inst $::eco_spares {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # CHECKS
 estimate_parasitics -placement

@@ -265,19 +265,25 @@ set spare_share 0.01
 set spare_cluster_width 12.0
 set spare_keepout 4.0
 
-proc place_spares {file} {
+proc place_spares {file {clusters 0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
+    if {[info exists ::base_cells]} {
+        set masters [lmap name [dict keys $::base_cells] {lindex [dict get $::base_cells $name] 0}]
+    } else {
+        set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+    }
     set logic 0
-    foreach name [dict keys $::base_cells] {
-        set master [lindex [dict get $::base_cells $name] 0]
+    foreach master $masters {
         if {![is_physical $master] && ![string match fakeram* $master]} {
             incr logic
         }
     }
     set cluster_size [expr {[llength $::spare_kinds] / 2 + 1}]
-    set clusters [expr {int(ceil($::spare_share * $logic / $cluster_size))}]
+    if {!$clusters} {
+        set clusters [expr {int(ceil($::spare_share * $logic / $cluster_size))}]
+    }
     set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : ""}}] ""]
     set keepout [expr {int($::spare_keepout * $units)}]
     set width [expr {int($::spare_cluster_width * $units)}]

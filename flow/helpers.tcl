@@ -234,9 +234,15 @@ proc check_constrained {report} {
     close $stream
     set faults {}
     set unused {}
+    set spares 0
     foreach line $lines {
         set name [string trim $line]
         if {$name eq "" || [string match Warning:* $name]} continue
+        # Spare flops have their clock pins tied low and belong to no clock.
+        if {[regexp {^spare_\d+_\d+_flop/CLK$} $name]} {
+            incr spares
+            continue
+        }
         set port [[ord::get_db_block] findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT"
             && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
@@ -244,6 +250,9 @@ proc check_constrained {report} {
         } else {
             lappend faults $name
         }
+    }
+    if {$spares} {
+        puts "timing: $spares spare flop clocks tied low"
     }
     if {[llength $unused]} {
         puts "timing: [llength $unused] unused inputs drive nothing: $unused"

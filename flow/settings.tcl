@@ -4,6 +4,7 @@ set library_dir $platform_dir/lib/NLDM
 set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/bsc.v"}]
 set sdc_file constraints/bsc_func.sdc
+set mode_constraints {func constraints/bsc_func.sdc shift constraints/bsc_shift.sdc}
 set top bsc
 
 # LIBRARIES
@@ -73,3 +74,9 @@ set reset_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # FINISH
 set fill_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# SPEED GRADE
+# A grade's own settings file, named by FLOW_SETTINGS, is read last and overrides the lines above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

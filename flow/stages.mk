@@ -89,17 +89,17 @@ write_views = rm -rf $(1)/views && mkdir -p $(1)/views \
 	done \
 	&& cp $(1)/6_final.gds $(1)/views/bsc.gds
 
-# $(call view_rules,LAYOUT_DIR,POWER_DIR,MAKE_ARGUMENTS): the views of one layout. The power reports
+# $(call view_rules,LAYOUT_DIR,POWER_DIR,MAKE_ARGUMENTS[,FUNC_SDC,MORE_INPUTS]): the views of one layout. The power reports
 # are made by a make of their own, which chooses the simulated netlist only once the routed one
 # exists. As a prerequisite here they were chosen when this make started, which on an empty build
 # folder was the placed netlist.
 define view_rules
-$(1)/views.sdc: constraints/bsc_func.sdc
+$(1)/views.sdc: $(if $(4),$(4),constraints/bsc_func.sdc)
 	mkdir -p $(1)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(1)/views.sha256: $(call view_inputs,$(1)) FORCE
-	$$(call input_digest,$$@,$(call view_inputs,$(1)),$(PNR_VERSION))
+$(1)/views.sha256: $(call view_inputs,$(1)) $(5) FORCE
+	$$(call input_digest,$$@,$(call view_inputs,$(1)) $(5),$(PNR_VERSION))
 
 $(1)/views.done: $(1)/views.sha256
 	@$$(call when_changed,$$<,$$@,$(call write_views,$(1)) && touch $$@)

@@ -14,7 +14,7 @@ read_lefs
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_spef $views_dir/bsc_slow.spef
-read_constraints constraints/bsc_$mode.sdc
+read_constraints [dict get $mode_constraints $mode]
 set_propagated_clock [all_clocks]
 
 # Each register that a port delay names must have a clock arrival in this mode.
