@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import concurrent.futures
 import math
 import os
@@ -30,10 +31,23 @@ KNOWN_DIFFERENCES = {
     ("scan_en", "hold"): "on the metal ECO layout of release 1.2, where scan_en also feeds the counters' read "
                          "logic, the model's hold table gives less slack than the flat path to the scan "
                          "enables (cause not traced further)",
+    ("egr_data*", "hold"): "on the layout of release 2.0, whose egress outputs leave through the read pointer's "
+                           "select, the slow model's hold at these outputs is up to 5.1 ps under flat timing "
+                           "(cause not traced further)",
+    ("egr_tag*", "hold"): "as for egr_data on the layout of release 2.0",
 }
+# A port name of the list may hold a '*', which matches any run of characters in the port's name.
 # The differences that apply to the layout under check, each named by --known: a layout names its own,
 # so that a difference listed for one layout cannot stand unlisted, or stale, on another.
 known = {}
+
+
+def known_entry(port, check):
+    """The listed entry that covers a port's check, or None."""
+    for (pattern, listed_check) in known:
+        if listed_check == check and fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")):
+            return (pattern, listed_check)
+    return None
 
 
 class ViewError(Exception):
@@ -380,15 +394,16 @@ def timing_sessions(args, ports, misses):
                 rows.append((corner, port, check, flat_slack, model_slack, difference))
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, f"{port} {check}")
-                if (port, check) not in known and abs(difference) > abs(worst_unlisted[0]):
+                entry = known_entry(port, check)
+                if entry is None and abs(difference) > abs(worst_unlisted[0]):
                     worst_unlisted = (difference, f"{port} {check}")
                 if difference > most_optimistic[0]:
                     most_optimistic = (difference, f"{port} {check}")
                 if abs(difference) <= args.tolerance:
                     continue
-                reason = known.get((port, check))
+                reason = known.get(entry) if entry else None
                 if reason:
-                    listed_apart.add((port, check))
+                    listed_apart.add(entry)
                 if difference > args.tolerance:
                     misses.append(f"timing {corner}: {port} {check} slack {model_slack:.1f} ps on the model, "
                                   f"{flat_slack:.1f} ps flat, the model is {difference:.1f} ps optimistic"
