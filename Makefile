@@ -162,15 +162,24 @@ signoff-fast:
 ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Release 1.0's layout, release 1.1's ECO on it and release 1.2's metal ECO on that, each with its own
-# checks and its sign-off run.
-signoff: finish eco metal views
+# Release 1.0's layout, release 1.1's ECO on it, release 1.2's metal ECO on that and release 2.0's
+# layout, each with its own checks and its sign-off run. Release 1.2's run fails on its open tool row,
+# so it comes last.
+signoff: finish eco metal g1250-finish views
+	$(MAKE) check-release-layouts
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
 	$(MAKE) eco-own-checks eco-check-views eco-check-sdc eco-check-abstract check-eco-frozen
 	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
+	$(MAKE) g1250-own-checks g1250-check-views g1250-check-sdc g1250-check-abstract
+	signoff run signoff/bsc_1250.toml --out $(BUILD)/signoff/bsc_1250 $(SIGNOFF_ARGS)
 	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
 	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
+
+# The routed layouts of releases 1.0 to 1.2 must stay byte-equal to those that were released.
+.PHONY: check-release-layouts
+check-release-layouts:
+	sha256sum --check runs/53-routed-layouts.sha256
 
 # CLOSURE REPORTS
 # The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout
@@ -181,10 +190,11 @@ DRC_RUNS ?= $(sort $(patsubst %/report.json,%,$(wildcard $(BUILD)/drc/default/re
 DRC_JOBS ?= 2
 
 CLASSES_LAYOUT ?= $(PNR_DIR)
+CLASSES_SDC_PREFIX ?= constraints/bsc_
 timing-classes: $(CLASSES_LAYOUT)/6_final.def
 	mkdir -p $(CLOSURE_DIR)
 	for mode in func shift; do for corner in SS FF; do \
-		DEF=$(CLASSES_LAYOUT)/6_final.def SPEF=$(CLASSES_LAYOUT)/6_finish.spef SDC=constraints/bsc_$$mode.sdc \
+		DEF=$(CLASSES_LAYOUT)/6_final.def SPEF=$(CLASSES_LAYOUT)/6_finish.spef SDC=$(CLASSES_SDC_PREFIX)$$mode.sdc \
 		CORNER=$$corner MODE=$$mode openroad -exit -no_init -no_splash -threads $(THREADS) \
 		checks/timing_classes.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log || exit 1; \
 		grep -E '^(ENDPOINT|CLASS) ' $(CLOSURE_DIR)/$${mode}_$$corner.log > $(CLOSURE_DIR)/$${mode}_$$corner.txt; \

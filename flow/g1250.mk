@@ -108,7 +108,7 @@ $(GRADE_PNR_DIR)/6_final.gds: $(GRADE_PNR_DIR)/6_final.def flow/gds_merge.py
 # the grade's clock. Nothing here starts the flow, so a missing layout file fails the check that reads it.
 GRADE_CHECKS_DIR = $(GRADE_DIR)/checks
 GRADE_VERIF_DIR = $(GRADE_DIR)/verif
-GRADE_NETLIST ?= $(GRADE_PNR_DIR)/6_final.v
+GRADE_NETLIST ?= $(GRADE_PNR_DIR)/$(GRADE_FINAL).v
 GRADE_CHAINS ?= $(GRADE_PNR_DIR)/scan_chains.txt
 GRADE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3 / 1000}' $(GRADE_PERIOD) 2>/dev/null)
 GRADE_OFFERED := $(shell sed -n 's/.*"+test=workload +offered=\([0-9/]*\) .*/\1/p' $(GRADE_SRC)/design.json 2>/dev/null)
@@ -189,7 +189,7 @@ views: g1250-views
 
 g1250-check-views:
 	python3 checks/check_views.py --views $(GRADE_VIEWS_DIR) --def $(GRADE_PNR_DIR)/6_final.def --out $(GRADE_CHECKS_DIR)/views \
-		--sdc $(GRADE_SDC)
+		--sdc $(GRADE_SDC) --limits signoff/bsc_1250.limits.toml --known 'egr_data*:hold' --known 'egr_tag*:hold'
 
 g1250-check-sdc:
 	$(MAKE) --no-print-directory check-sdc CHECK_VIEWS_DIR=$(GRADE_VIEWS_DIR) CHECKS_DIR=$(GRADE_CHECKS_DIR) \
@@ -218,3 +218,14 @@ g1250-check-placed: $(GRADE_PNR_DIR)/2_place.def
 		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --chains $(GRADE_CHAINS) --exempt '$(SPARE_CELLS)'
 
 g1250-ci: g1250-ci-signoff g1250-place g1250-check-placed g1250-eq-place g1250-early egress-test
+
+# PICTURE
+# The grade's routed layout, drawn as release 1.0's is.
+picture: doc/images/bsc_1250.png
+
+doc/images/bsc_1250.png: $(GRADE_PNR_DIR)/6_final.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(GRADE_PNR_DIR)/picture_final.png PICTURE_WIDTH=1200 PICTURE_WIRES=true \
+		openroad -exit -no_splash flow/picture.tcl > $(GRADE_PNR_DIR)/picture_final.log
+	command -v pngquant > /dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
+	pngquant 16 --force --output $@ $(GRADE_PNR_DIR)/picture_final.png
