@@ -17,6 +17,24 @@ bsc,setup_slack_ns,0.024888
 bsc,synth_cells,47391
 bsc,timed_endpoints,48231
 bsc,wire_length_um,444345
+bsc_1250,bench_cycles,62847
+bsc_1250,bench_ingress_rate_pct,94.2
+bsc_1250,bench_offered_pct,58.63
+bsc_1250,bench_window_end_ns,49154
+bsc_1250,bench_window_start_ns,12881.2
+bsc_1250,cell_area_um2,8770.39
+bsc_1250,core_area_um2,27629.7
+bsc_1250,die_area_um2,29113.3
+bsc_1250,excepted_endpoints,2500
+bsc_1250,exceptions,15
+bsc_1250,hold_slack_ns,0.007819
+bsc_1250,max_delays_ns,4.8
+bsc_1250,period_ns,0.8
+bsc_1250,power_mw,47.0911
+bsc_1250,setup_slack_ns,0.008499
+bsc_1250,synth_cells,52299
+bsc_1250,timed_endpoints,48718
+bsc_1250,wire_length_um,454912
 bsc_eco,bench_cycles,56196
 bsc_eco,bench_ingress_rate_pct,94.2
 bsc_eco,bench_offered_pct,64.99
