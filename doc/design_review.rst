@@ -478,8 +478,7 @@ Release 2.0 review
 
 The plan of release 2.0 (the 1.25 GHz speed grade, a new implementation
 from synthesis with the abstract of release 1.2) has five findings, all
-taken into the plan. G1, G3 and G5 concern the grade's implementation and
-get their rows with the runs that cover them.
+taken into the plan, each with the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +489,25 @@ get their rows with the runs that cover them.
      - Severity
      - Fix
      - Covered by
+   * - G1
+     - With a two-entry output buffer whose one read pointer drives the 97
+       output selects, an output leaves at clock to output plus the fan-out
+       tree, the select and the pin load. Only 98 ps of the 195 ps remain
+       after clock to output, so the outputs would miss by about 80 ps, worse
+       than the ready path that the change was meant to fix.
+     - high
+     - The read pointer is kept in 12 copies beside the east pins, each
+       driving the selects of about eight output bits with no buffer.
+       ``egr_ready`` loads only the copies and the port valid, and an output
+       leaves through one select. Both paths were checked in the timer at
+       placement before the change was committed.
+     - At placement, ``egr_ready`` +33.3 ps and the outputs +29.4 ps, against
+       +24.0 and +22.8 ps without the change, whose routed layout missed
+       ``egr_ready`` by 3.1 ps (run 55). In sign-off, setup at SS +8.5 ps on
+       ``egr_ready``, output setup +41.4 ps and output hold +44.2 ps at FF
+       (run 56); worst port slack per group in ``make g1250-check-views``.
+       ``make egress-test`` on releases 1.2 and 2.0, with its planted fault
+       (an output that moves on while ``egr_ready`` is low)
    * - G2
      - Run 53 fails only on ``layer/M1``, a listed ``tool:`` row. With M1
        taken out of release 1.2's frozen table, the same byte-equal layout
@@ -511,5 +529,33 @@ get their rows with the runs that cover them.
        the period; the grade's power runs use 47 of 80 and 47 of 160.
      - ``FIGURE offered_pct`` of both power runs: 64.99% and 32.44% at the
        defaults, 58.63% and 29.43% at 800 ps with 47 of 80 and 47 of 160
-       (run 54). The grade's idle and partial ratios are taken from these
-       runs once its routed layout exists.
+       (run 54). On the grade's routed layout the same runs give an idle
+       ratio of 10.4% and a partial ratio of 35.0% (run 56)
+   * - G3
+     - The read of ``core_rdata`` from the held address is a ``cfg_clk`` to
+       ``clk`` crossing bounded by a maximum delay, which takes precedence
+       over a multicycle path, so the plan's first remedy did nothing. Its
+       31.0 ps came from release 1.1's ECO layout, while release 1.0 had
+       129.3 ps, and the plan's class list left out the registers class.
+     - low
+     - The budgets start from release 1.0's layout (run 39), registers class
+       included. The crossing keeps its bound of one core period, which may
+       grow to the two periods that the synchronizer guarantees, with that
+       reason written above it. No RTL change is made for it.
+     - The class table at placement and on the routed layout: the register
+       read 123.9 ps placed (run 55) and 118.2 ps routed, registers class
+       87.8 and 62.7 ps, so the bound stays at one period (800 ps). The
+       crossings and exceptions checks of the grade's sign-off pass (run 56)
+   * - G5
+     - With no ``[frozen]`` table, sign-off does not compare pins or
+       outline. The locked area goal passes a 210.00 x 138.635 um die
+       (29,113.4 um2), which moves every pin, and a project script holding
+       pins and outline would repeat the frozen check.
+     - low
+     - ``signoff/bsc_1250.toml`` has a ``[frozen]`` table started from
+       release 1.0's routed layout that keeps ports, pins, pin order and
+       outline. The project's own check holds only the M7 strap places.
+     - The frozen check of the grade's sign-off, 0 changes in each of the
+       four items (run 56), and ``make g1250-check-straps``
+       (``checks/m7_straps.py``, 19 straps a net) with its planted fault, a
+       VDD strap moved one M7 track

@@ -21,6 +21,10 @@ item open, so ``bsc_metal`` is not signed off. The section "Release 1.2"
 gives what it changes, what the chip takes again and which check stands in
 for the open item.
 
+Release 2.0 is a speed grade of release 1.2 at 1.25 GHz, a new layout in
+the same abstract. The section "Release 2.0" gives what the chip sees
+differently.
+
 Clocks and resets
 -----------------
 
@@ -493,5 +497,45 @@ M1, so the M1 mask is that of release 1.1. Every other check passes.
   release 1.0 by 4 to 14 ps, sign-off's own DRC has not run on 64 of the 315
   windows (the flow's deck passed them on cuts), and capture from
   unreachable states in scan mode is not compared.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the block with ``clk`` at 800 ps (1.25 GHz) in functional
+mode, for the chip variant whose packet core runs at that rate. It has
+release 1.2's function, with ``CNT_SAT`` clear on read, and it is a new
+layout from synthesis, not an ECO of release 1.2. The chip can place it in
+the same four slots without change.
+
+- The abstract is release 1.0's: the die of 207.36 x 140.40 um, the 319
+  signal pins with their layers, boxes and order, and the 19 M7 straps of
+  each supply at the same places. Sign-off's frozen check holds ports, pins,
+  pin order and outline to release 1.0's routed layout, and ``make
+  g1250-check-straps`` holds the straps (run 56). The chip's M8 feed points
+  and its routes to the pins therefore stand.
+- ``cfg_clk`` stays at 4.0 ns and the ``shift`` mode at 10 ns. The port
+  budgets are the same in ps (Port budgets), so ``egr_*`` has 222 ps of the
+  period left instead of 311 ps, and ``scan_*`` in functional mode takes 30%
+  of 800 ps.
+- ``egr_ready`` now loads only the read pointer copies of a two-entry
+  output buffer beside the east pins, and each egress output leaves through
+  one 2:1 select. The timing at the ports is as before (Egress ready): ready
+  is seen in the cycle it changes and must arrive without a pipeline
+  flip-flop. The behaviour at the ports is unchanged to the cycle.
+- The timing models, the netlist, the GDS, the SPEF, the constraints of both
+  modes and the power reports are new, and the chip must time, simulate and
+  merge the block again. The chip's timing must use the models and
+  constraints of release 2.0 with ``clk`` at 800 ps.
+- Power rises with the clock: at TT the standard cells take 15.27 mW at full
+  load (idle 10.4%, partial load 35.0% of it), and sign-off's block power
+  with the SRAM budgets is 47.1 mW, against 46.0 mW for release 1.2. The
+  block's worst static IR drop is 0.77% on VDD at the same feed points
+  (run 56).
+- The scan chains are restitched: 16 chains at 100 MHz as before, chains 0
+  to 14 on ``clk`` with 9,574 flops and chain 15 with the 78 ``cfg_clk``
+  flops. The chain table above is release 1.1's, and the grade's chain list
+  comes with its netlist.
+- The same 66 spare clusters as release 1.1 stand on the same grid, all
+  free, so the grade can take a metal-only fix.
 
 The state of sign-off and the measured results are given in the README.

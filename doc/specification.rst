@@ -7,7 +7,9 @@ cell. Samples of up to eight input streams enter from the west. Each sample is
 multiplied in every beam lane by a complex weight chosen by its stream and
 subband, the products of all streams are summed per beam over a 40-PRB window
 held in SRAM, and finished PRBs leave to the east as rounded 16-bit beam
-samples. The core clock is 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
+samples. The core clock is 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, and a
+speed grade runs it at 1.25 GHz (800 ps) in the same slots (see Speed
+grade).
 
 Ports, field layouts and the register map are in the interface document.
 This document gives the function, which the reference model in ``model/``
@@ -339,7 +341,8 @@ output skid buffer. The output register (64 data bits, 32 tag bits and
 ``egr_valid``, 97 flip-flops) has no clock gate, because ``egr_ready``
 selects its load in the same cycle. ``egr_ready`` drives a two-level buffer
 tree and the 2:1 load mux of these flip-flops and nothing else. The skid
-entry and the arbiter use a registered copy.
+entry and the arbiter use a registered copy. The speed grade replaces the
+output register and skid entry with a two-entry buffer (see Speed grade).
 
 Clocks, resets and crossings
 ----------------------------
@@ -553,6 +556,14 @@ cycle with a saturation event, and fails. Runs at 800 ps therefore set
 ``+cfg_period_ns=4.013``, which moves the phase by 13 ps each ``cfg_clk``
 cycle, through a whole core period in about 62 cycles.
 
+A directed testbench of the egress alone, ``tests/egress/egress_tb.sv``,
+holds ``bsc_egress`` of releases 1.2 and 2.0 to the port rules with a
+scoreboard of every popped word (``make egress-test``). Its cases are both
+entries full, ``egr_ready`` dropping on the cycle the buffer fills, and on
+the cycles around it, ``egr_ready`` low across a core reset, a transfer in
+the first cycle after reset, back-to-back throughput, and 24,000 random
+cycles.
+
 Sizes and margins
 -----------------
 
@@ -653,6 +664,111 @@ for 5, so the count of the first synthesis in ``runs/`` decides. Five lanes
 bring ten SRAMs and a third channel, about 218 x 145 um, and the floorplan
 script lays that out from ``LANES`` without change. The locked cell ceiling
 is 100,000.
+
+Speed grade
+-----------
+
+Release 2.0 runs the block at 1.25 GHz in the same four slots, so it keeps
+release 1.2's function and release 1.0's abstract: the die of 207.36 x
+140.40 um, the 319 signal pins with their layers, boxes and order, and the
+M7 supply straps at the same places, so that the chip's M8 feed points land
+as before. It is a new layout from synthesis, not an ECO. Its sources are
+release 1.2's patched copy with one more RTL patch (``eco/g1250/``), and its
+constraints and flow settings are files of their own
+(``constraints/bsc_1250_*.sdc``, ``flow/settings_1250.tcl``). The period
+stands once, in ``constraints/bsc_1250_period.sdc``, which both mode files
+read.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only the core clock in ``func`` changes. ``cfg_clk`` keeps 4.0 ns, the
+``shift`` mode keeps 10 ns on both clocks, and the uncertainties, the 5%
+OCV and the port budgets stay as they are in ps, because the chip's routes
+to the block are the same wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 889 ps
+     - 800 ps
+   * - Setup uncertainty
+     - 27
+     - 27
+   * - Clock to output, SDFHx1 at SS
+     - 97
+     - 97
+   * - Setup of the capturing flip-flop
+     - 36
+     - 36
+   * - OCV, 5% of the data path
+     - about 40
+     - about 35
+   * - Left for logic and wire in an internal stage
+     - about 690
+     - about 605
+   * - Left at the east ports after the 578 ps budget
+     - 311
+     - 222 (195 after uncertainty)
+   * - Left after the SRAM read (240 ps derated)
+     - about 550
+     - about 470
+
+The bounds on the register read, the reset assertions and the scan ports
+follow the period. The read of ``core_rdata`` from the held address keeps
+its maximum delay of one core period (800 ps), because it had 123.9 ps at
+placement and 118.2 ps routed (runs 55 and 56). A word's read to its
+write-back stays at 4 cycles.
+
+Cells and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+RVT and LVT carry the design, and SLVT goes to the paths that need it, up to
+the 32% cap. Synthesis maps with all three thresholds and the flip-flops in
+LVT, and the repairs of the flow move each cell to the threshold that its
+slack allows. The full adder cell is left out of the grade's synthesis,
+because its one drive makes the sum output slow into any load and chains of
+it set the window and multiplier paths. Gates do those sums in time for
+about 4% more cell area. The hold delay cells are kept off the port
+buffers, which repair does not resize. Hold at FF is repaired with the
+threshold plan in place, with 50 ps kept at the SRAM inputs as before. The
+extra leakage of the plan is small against the idle bar (run 55).
+
+Egress
+~~~~~~
+
+``egr_ready`` has 195 ps after uncertainty, which release 1.0's structure
+(a buffer tree into the load mux of 97 output flip-flops, about 180 ps) does
+not meet. Moving the fan-out to the output side is worse, because clock to
+output costs more than setup. In the grade, E0 is a two-entry output buffer.
+A picked word is written into the entry that a write pointer names, and the
+write decision still uses the registered ready, so ``egr_ready`` never
+reaches the FIFO pops. The read pointer is held in 12 equal copies beside
+the east pins, each driving the 2:1 output selects of one slice of about
+eight bits with no buffer. ``egr_ready`` loads only the copies and the port
+valid, 14 flip-flops, and each output leaves through one select. The
+entries are gated by their write enables, and the copies and the port valid
+by a gate whose enable does not depend on ``egr_ready``, so every egress
+flip-flop is behind a clock gate. Behaviour at the ports is unchanged to the
+cycle, so the interface document stands for the grade as written.
+
+Power runs
+~~~~~~~~~~
+
+The power runs use the grade's clock. At 800 ps the rated share of cycles is
+58.7%, so ``workload`` offers 47 of every 80 cycles and ``partial`` 47 of
+160 (see Power), and every run at 800 ps sets ``+cfg_period_ns=4.013`` (see
+Testbench). Full-load power and IR drop rise with the clock, and the idle
+and partial-load bars are the same shares as before.
+
+Spares
+~~~~~~
+
+The grade places the same 66 spare clusters as release 1.1, on its 15 by 10
+grid, once the scan chains are stitched, so that it can take a metal-only
+fix. They are fixed and kept from repair, and the spare flops are on no
+clock tree and no chain.
 
 RTL freeze
 ----------

@@ -301,3 +301,23 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - -
      - -
      - -
+   * - ``55-grade-placement``
+     - Release 2.0 at 800 ps, judged at placement: cells (no full adder, no
+       hold cell as port buffer), release 1.0's floorplan kept, then the
+       egress change of G1 checked at placement; class table against run 39
+     - +24.9 (trial 1: -47.7)
+     - 0
+     - +22.8
+     - -
+     - -
+     - 15,511 with the SRAMs, placed
+   * - ``56-grade-signoff``
+     - Release 2.0 through routing in one pass, own checks, views, whole
+       sign-off with --record: SIGNOFF PASS; releases 1.0 to 1.2 rebuilt
+       byte-equal to run 53
+     - +8.5
+     - 0
+     - +7.8
+     - 0
+     - 0 (router)
+     - 8,770 (sign-off's cell area), 58% with the SRAMs
