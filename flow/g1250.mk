@@ -217,7 +217,7 @@ g1250-check-placed: $(GRADE_PNR_DIR)/2_place.def
 	python3 checks/floorplan_targets.py $< --floorplan-def $(GRADE_PNR_DIR)/1_floorplan.def \
 		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --chains $(GRADE_CHAINS) --exempt '$(SPARE_CELLS)'
 
-g1250-ci: g1250-ci-signoff g1250-place g1250-check-placed g1250-eq-place g1250-early egress-test
+g1250-ci: g1250-ci-signoff g1250-place g1250-check-placed g1250-eq-place g1250-early metal-src egress-test
 
 # PICTURE
 # The grade's routed layout, drawn as release 1.0's is.
@@ -229,3 +229,21 @@ doc/images/bsc_1250.png: $(GRADE_PNR_DIR)/6_final.def flow/picture.tcl
 		openroad -exit -no_splash flow/picture.tcl > $(GRADE_PNR_DIR)/picture_final.log
 	command -v pngquant > /dev/null || { apt-get update -q && apt-get install -y -q pngquant; }
 	pngquant 16 --force --output $@ $(GRADE_PNR_DIR)/picture_final.png
+
+# DRC WINDOWS
+# Sign-off's DRC draws on the grade's layout ('signoff run signoff/bsc_1250.toml --only drc --seed N
+# --out build/g1250/drc/seedN'), and the flow's deck on cuts of the windows that no draw reached.
+GRADE_DRC_RUNS ?= $(sort $(patsubst %/report.json,%,$(wildcard $(GRADE_DIR)/drc/default/report.json $(GRADE_DIR)/drc/seed*[0-9]/report.json)))
+
+.PHONY: g1250-drc-windows g1250-drc-windows-cache g1250-drc-rest
+g1250-drc-windows:
+	python3 checks/drc_windows.py $(GRADE_PNR_DIR)/6_final.def $(GRADE_DRC_RUNS) --cache $(GRADE_DIR)/drc/windows.json
+
+g1250-drc-windows-cache:
+	python3 checks/drc_windows.py $(GRADE_PNR_DIR)/6_final.def $(GRADE_DRC_RUNS) --cache $(GRADE_DIR)/drc/windows.json \
+		|| [ $$? -eq 2 ]
+
+g1250-drc-rest: g1250-drc-windows-cache
+	python3 checks/drc_rest.py $(GRADE_PNR_DIR)/6_final.def $(GRADE_PNR_DIR)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(GRADE_DRC_RUNS) --cache $(GRADE_DIR)/drc/windows.json \
+		--out $(GRADE_DIR)/drc/rest$(if $(DRC_PLANT),-plant) --jobs $(DRC_JOBS) $(DRC_PLANT)
