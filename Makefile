@@ -171,7 +171,7 @@ signoff: finish eco metal g1250-finish views
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
 	$(MAKE) eco-own-checks eco-check-views eco-check-sdc eco-check-abstract check-eco-frozen
 	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
-	$(MAKE) g1250-own-checks g1250-check-views g1250-check-sdc g1250-check-abstract
+	$(MAKE) g1250-own-checks g1250-check-views g1250-check-sdc g1250-check-abstract g1250-check-abstract-equal
 	signoff run signoff/bsc_1250.toml --out $(BUILD)/signoff/bsc_1250 $(SIGNOFF_ARGS)
 	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
 	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
