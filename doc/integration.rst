@@ -510,9 +510,12 @@ the same four slots without change.
 - The abstract is release 1.0's: the die of 207.36 x 140.40 um, the 319
   signal pins with their layers, boxes and order, and the 19 M7 straps of
   each supply at the same places. Sign-off's frozen check holds ports, pins,
-  pin order and outline to release 1.0's routed layout, and ``make
-  g1250-check-straps`` holds the straps (run 56). The chip's M8 feed points
-  and its routes to the pins therefore stand.
+  pin order and outline to release 1.0's routed layout, ``make
+  g1250-check-straps`` holds the straps (run 56), and ``make
+  g1250-check-abstract-equal`` finds the hand-off abstract equal to release
+  1.2's pin by pin. Only the place of the supply pins' blocks in the file
+  differs. The chip's M8 feed points and its routes to the pins therefore
+  stand.
 - ``cfg_clk`` stays at 4.0 ns and the ``shift`` mode at 10 ns. The port
   budgets are the same in ps (Port budgets), so ``egr_*`` has 222 ps of the
   period left instead of 311 ps, and ``scan_*`` in functional mode takes 30%

@@ -198,7 +198,11 @@ check-release-layouts``, against ``runs/53-routed-layouts.sha256``).
 Not run or open
 ---------------
 
-- Sign-off's DRC check draws about a fifth of the die's windows. The grade
-  has the pending row ``g1250_drc_windows`` like the other layouts.
+- Sign-off's DRC check draws 63 of the die's 315 windows. Six draws
+  (default and seeds 1 to 5, ``build/g1250/drc/``) reached 186 windows, all
+  passing with no marker outside the stock rules (``make
+  g1250-drc-windows``). The other 129 are left to the flow's deck on cuts
+  (``make g1250-drc-rest``), and the item is the pending row
+  ``g1250_drc_windows`` like those of the other layouts.
 - The proof of the egress change (run 55) is not among the project's
   formal tests.
