@@ -534,10 +534,10 @@ the same four slots without change.
   with the SRAM budgets is 47.1 mW, against 46.0 mW for release 1.2. The
   block's worst static IR drop is 0.77% on VDD at the same feed points
   (run 56).
-- The scan chains are restitched: 16 chains at 100 MHz as before, chains 0
-  to 14 on ``clk`` with 9,574 flops and chain 15 with the 78 ``cfg_clk``
-  flops. The chain table above is release 1.1's, and the grade's chain list
-  comes with its netlist.
+- The scan chains are stitched anew: 16 chains at 100 MHz as before, chains
+  0 to 14 on ``clk`` with 638 or 639 flops each (9,574 together) and chain
+  15 with the 78 ``cfg_clk`` flops. The chain table under Scan test is
+  release 1.1's, and the grade's chain list comes with its netlist.
 - The same 66 spare clusters as release 1.1 stand on the same grid, all
   free, so the grade can take a metal-only fix.
 
