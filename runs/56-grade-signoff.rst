@@ -186,6 +186,14 @@ The ``errors`` run of the locked bench at 800 ps (``+cfg_period_ns=4.013``)
 passes on the grade's RTL with the same read hits as in run 54: 7, 15, 15
 and 16 reads of ``CNT_SAT`` in a cycle with an event on lanes 0 to 3, seed 1.
 
+Coverage reached 882 of 884 lines and 335 of 337 branches of the grade's
+RTL, with the two register block lines that releases 1.1 and 1.2 also
+leave. The mutant check caught 29 of 30 and 20 of 20. The one survivor is
+mutant 28 in ``bsc_window``, which the grade takes unchanged from release
+1.0 and which run 41 proved equal at its module's ports. Of the drawn
+mutants, two lie in the new egress (the arbiter's turn and a FIFO pop),
+and both were caught.
+
 Releases 1.0 to 1.2
 -------------------
 
