@@ -2,7 +2,12 @@ import json
 import re
 import sys
 
-design_path, period_sdc, settings, func_sdc = sys.argv[1:5]
+# With --pattern PERIOD_SDC the offered patterns of the workload and partial runs are printed alone.
+pattern_only = sys.argv[1] == "--pattern"
+if pattern_only:
+    period_sdc = sys.argv[2]
+else:
+    design_path, period_sdc, settings, func_sdc = sys.argv[1:5]
 
 # CORE PERIOD
 text = open(period_sdc).read()
@@ -19,6 +24,9 @@ cycles = 20
 while abs(round(share * cycles) / cycles - share) > 0.005 * share:
     cycles += 20
 offered = round(share * cycles)
+if pattern_only:
+    print(f"{offered}/{cycles} {offered}/{2 * cycles}")
+    sys.exit(0)
 
 # The cfg_clk period of run 54: at 4.0 ns it is five core periods at 800 ps, so the two clocks keep
 # one phase for a whole run.

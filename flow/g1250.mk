@@ -111,7 +111,9 @@ GRADE_VERIF_DIR = $(GRADE_DIR)/verif
 GRADE_NETLIST ?= $(GRADE_PNR_DIR)/$(GRADE_FINAL).v
 GRADE_CHAINS ?= $(GRADE_PNR_DIR)/scan_chains.txt
 GRADE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3 / 1000}' $(GRADE_PERIOD) 2>/dev/null)
-GRADE_OFFERED := $(shell sed -n 's/.*"+test=workload +offered=\([0-9/]*\) .*/\1/p' $(GRADE_SRC)/design.json 2>/dev/null)
+GRADE_PATTERNS := $(shell python3 eco/grade_design.py --pattern $(GRADE_PERIOD))
+GRADE_OFFERED = $(word 1,$(GRADE_PATTERNS))
+GRADE_PARTIAL_OFFERED = $(word 2,$(GRADE_PATTERNS))
 GRADE_BENCH_ARGS = +period_ns=$(GRADE_PERIOD_NS) +cfg_period_ns=4.013
 
 GRADE_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(GRADE_VERIF_DIR) \
@@ -119,7 +121,7 @@ GRADE_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(GRADE_VERIF_DIR) \
 	RTL_LIST=$(GRADE_SRC)/files.f RTL_MODELS="$(wildcard $(GRADE_SRC)/sim/*.sv)" \
 	BENCH_LIST=$(GRADE_SRC)/bench.f SYNTH_NETLIST=$(GRADE_SYNTH_DIR)/bsc.v \
 	BENCH_ARGS="$(GRADE_BENCH_ARGS)" POWER_SDC=$(GRADE_SDC) \
-	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(subst /80,/160,$(GRADE_OFFERED))
+	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(GRADE_PARTIAL_OFFERED)
 
 .PHONY: g1250-own-checks g1250-check-model g1250-check-cells g1250-check-ir-sources g1250-check-floorplan
 .PHONY: g1250-check-straps g1250-cell-models g1250-scan-shift g1250-fourstate g1250-power-ratio
@@ -158,7 +160,7 @@ g1250-fourstate: g1250-cell-models g1250-src
 GRADE_BENCH_INPUTS = $(shell cat $(GRADE_SRC)/bench.f 2>/dev/null) $(wildcard $(foreach run,$(ECO_BENCH_RUNS),$(GRADE_SRC)/tests/cases/$(run)/*))
 
 $(GRADE_VERIF_DIR)/bench.sha256: g1250-src FORCE
-	$(call input_digest,$@,$(GRADE_BENCH_INPUTS),$(GRADE_BENCH_ARGS) $(GRADE_OFFERED))
+	$(call input_digest,$@,$(GRADE_BENCH_INPUTS),$(GRADE_BENCH_ARGS) $(GRADE_PATTERNS))
 
 g1250-power-ratio: g1250-cell-models $(GRADE_VERIF_DIR)/bench.sha256
 	cmp -s $(GRADE_VERIF_DIR)/bench.sha256 $(GRADE_VERIF_DIR)/power/bench.sha256 || rm -rf $(GRADE_VERIF_DIR)/power
@@ -172,7 +174,7 @@ g1250-power-ratio: g1250-cell-models $(GRADE_VERIF_DIR)/bench.sha256
 GRADE_VIEWS_DIR = $(GRADE_PNR_DIR)/views
 GRADE_POWER_ARGUMENTS = VERIF_DIR=$(GRADE_VERIF_DIR) GATE_NETLIST=$(GRADE_NETLIST) BENCH_LIST=$(GRADE_SRC)/bench.f \
 	BENCH_ARGS="$(GRADE_BENCH_ARGS)" POWER_SDC=$(GRADE_SDC) \
-	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(subst /80,/160,$(GRADE_OFFERED))
+	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(GRADE_PARTIAL_OFFERED)
 
 $(eval $(call view_rules,$(GRADE_PNR_DIR),$(GRADE_VERIF_DIR)/power,$(GRADE_POWER_ARGUMENTS),$(GRADE_SDC),$(GRADE_CONSTRAINTS) $(GRADE_SETTINGS) $(GRADE_PNR_DIR)/bsc_1250_period.sdc))
 
