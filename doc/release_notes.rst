@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Version 2.0
+-----------
+
+Release 2.0 of ``bsc`` is the 1.25 GHz speed grade: release 1.2's function,
+with ``CNT_SAT`` clear on read, with ``clk`` at 800 ps at SS, 0.63 V, 100 C,
+in release 1.0's abstract, so that the chip variant whose packet core runs
+at 1.25 GHz places it in the same four slots. It is a new layout from
+synthesis of release 1.2's patched sources, with the grade's own
+constraints and flow settings and one RTL patch, and level ``bsc_1250``
+signs it off with the grade's locked limits.
+
+Release 2.0 is commit f1a69a6, and it is signed off: one ``make signoff``
+with the release bars from a clean checkout of the commit gave SIGNOFF PASS
+on ``bsc_1250`` with nothing open, and rebuilt and signed off releases 1.0,
+1.1 and 1.2 with their earlier results, their routed layouts byte-equal to
+those of run 53 (``runs/57-release-2.0.rst``). Its figures equal those of
+the whole sign-off with ``--record`` of run 56
+(``runs/56-grade-signoff.rst``). The egress change and the cell choices
+that closed 800 ps are in the specification (Speed grade) and in run 55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - Core clock in ``func`` at SS
+     - 889 ps
+     - 800 ps
+   * - Setup, hold (sign-off, SS and FF)
+     - +1.7 ps, +9.4 ps
+     - +8.5 ps, +7.8 ps
+   * - Cells (sign-off's count), SLVT share, flops behind clock gates
+     - 47,555, 5.8%, 98.9%
+     - 52,170, 10.8%, 99.9%
+   * - Standard-cell power at TT, full load; idle and partial shares
+     - 14.1 mW (run 57); 10.5%, 34.8%
+     - 15.3 mW; 10.4%, 35.0%
+   * - Sign-off's block power with the SRAM budgets
+     - 46.0 mW
+     - 47.1 mW
+   * - Static IR drop, worse rail
+     - 0.62% (VSS)
+     - 0.77% (VDD)
+   * - Worst port setup at SS, flat: ``egr_``, ``ing_``, ``reg_``
+     - \-
+     - 6.6, 75.6, 1,513 ps
+
+What changes for the chip:
+
+- The abstract does not change. Outline, pins and the M7 supply straps are
+  release 1.0's, held by sign-off's frozen check and the own strap check.
+- ``clk`` runs at 800 ps in functional mode. ``cfg_clk`` (4.0 ns), the scan
+  shift clocks (10 ns) and the port budgets in ps are unchanged, so the
+  east ports have 222 ps of the period left.
+- The egress is a two-entry output buffer whose read pointer is held in 12
+  copies beside the east pins, so ``egr_ready`` loads 14 flops; the port
+  behaviour is unchanged to the cycle.
+- The timing models, the netlist, the GDS, the SPEF, the constraints of both
+  modes and the power reports are new. The scan chains are stitched anew,
+  16 chains at 100 MHz as before.
+- The same 66 spare clusters as release 1.1 are placed, all free.
+
+Estimates and open items:
+
+- As before, figures that include SRAM timing or power rest on the kit's
+  typical-only SRAM views, and the IR drop assumes chip M8 straps at a
+  20 um pitch.
+- Sign-off's DRC draws reached 186 of the 315 windows of the grade's layout,
+  and the flow's deck checked the other 129 on cuts with no marker outside
+  the stock rules (pending row ``g1250_drc_windows``, run 57).
+
 Version 1.2
 -----------
 

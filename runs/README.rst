@@ -321,3 +321,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router)
      - 8,770 (sign-off's cell area), 58% with the SRAMs
+   * - ``57-release-2.0``
+     - Clean ``make signoff`` of f1a69a6 with the release bars: releases
+       1.0, 1.1 and 2.0 SIGNOFF PASS, release 1.2 FAIL on its ``tool:`` row
+       only; the flow's deck on the grade's other 129 DRC windows
+     - +8.5
+     - 0
+     - +7.8
+     - 0
+     - 0 (router), 0 non-stock markers (315 windows)
+     - 8,770 (sign-off's cell area)
