@@ -87,6 +87,18 @@ bench-gate-rewrite:
 		grep -q '^BENCH PASS' $(FORMAL_DIR)/rewrite/$${test}_$$seed.log || exit 1; \
 		echo "$$test seed $$seed: $$(grep -h '^BENCH PASS' $(FORMAL_DIR)/rewrite/$${test}_$$seed.log)"; done
 
+# EGRESS PROOF
+# Release 2.0's egress against release 1.2's at the ports, from a reset in the first cycle, with
+# test_enable low and the data outputs compared only while egr_valid is high. EGRESS_AFTER can name
+# a damaged copy.
+EGRESS_BEFORE = $(METAL_SRC)/rtl/bsc_egress.sv
+EGRESS_AFTER = $(GRADE_SRC)/rtl/bsc_egress.sv
+EGRESS_PROOF_SECONDS = 300
+
+.PHONY: prove-egress
+prove-egress: metal-src g1250-src
+	tests/formal/prove_egress.sh $(EGRESS_BEFORE) $(EGRESS_AFTER) $(FORMAL_DIR)/egress $(EGRESS_PROOF_SECONDS)
+
 # SIMULATION
 RUN ?= workload
 SEED ?= 1
