@@ -47,6 +47,15 @@ foreach macro $macros {
 set placed [expr {[setting SPEF ""] eq "placement"}]
 read_def [need DEF]
 set ::clock_tree_built [expr {!$placed}]
+
+# PARASITICS AND CONSTRAINTS
+# A routed layout takes its SPEF before the constraints, as sign-off does. Each port delay counts
+# from the register nearest the mean clock arrival when the SDC is read, and on bare pins that was
+# another register, 7.8 ps late on release 2.0's extracted tree. The SPEF is read again after the
+# constraints, because a set_load does not reach a net whose reduced model is already built.
+if {!$placed} {
+  read_spef [need SPEF]
+}
 read_sdc [need SDC]
 if {$mode eq "shift"} {
   # The clock gates' test enable is scan_mode & scan_en. Held at 1 by the mode's case analysis,
@@ -73,6 +82,9 @@ if {$placed} {
   set_propagated_clock [all_clocks]
 }
 set_cmd_units -time ps
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "NOTE reference pin of [string map {, " "} $key]"
+}
 
 # Classes, first match wins. A path is a port path when it starts or ends at a port, a crossing
 # when its two clocks differ or it ends in a synchronizer, and an SRAM path when it touches a
