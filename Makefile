@@ -258,9 +258,10 @@ check-sdc:
 	mkdir -p $(CHECKS_DIR)/sdc
 	for mode in func shift; do for which in project handoff; do \
 		if [ $$which = project ]; then sdc=$(PROJECT_SDC_PREFIX)$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
-		NETLIST=$(CHECK_VIEWS_DIR)/bsc.v SPEF=$(CHECK_VIEWS_DIR)/bsc_slow.spef SDC=$$sdc CORNER=slow \
+		NETLIST=$(CHECK_VIEWS_DIR)/bsc.v SPEF=$(CHECK_VIEWS_DIR)/bsc_slow.spef SDC=$$sdc CORNER=slow MODE=$$mode \
 		openroad -exit -no_init -no_splash -threads $(THREADS) checks/sdc_readback.tcl \
-		> $(CHECKS_DIR)/sdc/$${mode}_$$which.log 2>&1 || { tail -n 3 $(CHECKS_DIR)/sdc/$${mode}_$$which.log; exit 1; }; \
+		> $(CHECKS_DIR)/sdc/$${mode}_$$which.log 2>&1 \
+		|| { grep -E '^(MISS|error)' $(CHECKS_DIR)/sdc/$${mode}_$$which.log || tail -n 3 $(CHECKS_DIR)/sdc/$${mode}_$$which.log; exit 1; }; \
 	done; done
 	status=0; for mode in func shift; do python3 checks/sdc_compare.py $$mode \
 		$(CHECKS_DIR)/sdc/$${mode}_project.log $(CHECKS_DIR)/sdc/$${mode}_handoff.log || status=1; done; exit $$status

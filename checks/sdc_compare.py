@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Compare the FIGURE lines of two checks/sdc_readback.tcl logs: the project's SDC and the hand-off SDC.
 
-Clocks, endpoint counts and failing counts must be equal; worst and total slack may differ by
-TOLERANCE_PS, since the project's SDC picks its reference register afresh in each session. A log
-without its figures fails.
+Clocks, register and endpoint counts and failing counts must be equal; worst and total slack may
+differ by TOLERANCE_PS, since the project's SDC picks its reference register afresh in each session.
+A log without its figures fails.
 """
 import sys
 
 TOLERANCE_PS = 1.0
-EXPECTED = {"setup endpoints", "setup worst", "setup failing", "hold endpoints", "hold worst", "hold failing"}
+EXPECTED = {"registers timed", "registers unclocked", "setup endpoints", "setup worst", "setup failing",
+            "hold endpoints", "hold worst", "hold failing"}
 
 
 def figures(path):
