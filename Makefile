@@ -275,6 +275,9 @@ FORCE:
 # PHYSICAL STAGES
 -include flow/stages.mk
 
+# BREAKDOWN
+include checks/breakdown.mk
+
 # RELEASE 1.1
 include eco/eco.mk
 
