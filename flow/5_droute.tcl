@@ -35,6 +35,9 @@ if {$violations} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/5_droute.spef
 read_spef $results_dir/5_droute.spef
+if {[info exists routed_constraints_on_parasitics]} {
+    constraints_on_parasitics [list "" $results_dir/5_droute.spef]
+}
 report_stage 5_droute.before
 routed_repair_round 5_droute
 check_antennas -report_file $results_dir/5_droute.antenna.rpt
@@ -47,4 +50,7 @@ save_stage 5_droute
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/5_droute.spef
 read_spef $results_dir/5_droute.spef
+if {[info exists routed_constraints_on_parasitics]} {
+    constraints_on_parasitics [list "" $results_dir/5_droute.spef]
+}
 report_stage 5_droute

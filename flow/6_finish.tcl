@@ -27,6 +27,7 @@ save_stage 6_finish
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_finish.spef
 read_spef $results_dir/6_finish.spef
+constraints_on_parasitics [list "" $results_dir/6_finish.spef]
 check_constrained $results_dir/6_finish.unconstrained.rpt
 report_stage 6_finish
 report_clock_skew -digits 1 > $results_dir/6_finish.skew.rpt

@@ -23,6 +23,15 @@ if {$signoff_spef ne ""} {
     write_spef $results_dir/7_eco.before.spef
     read_spef $results_dir/7_eco.before.spef
 }
+if {[info exists routed_constraints_on_parasitics]} {
+    if {$signoff_spef ne ""} {
+        constraints_on_parasitics [dict map {corner name} [dict filter $corner_names key slow fast] {
+            set name $signoff_spef/$name.spef
+        }]
+    } else {
+        constraints_on_parasitics [list "" $results_dir/7_eco.before.spef]
+    }
+}
 report_stage 7_eco.before
 
 # TIMING REPAIR
@@ -36,5 +45,8 @@ save_stage 7_eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/7_eco.spef
 read_spef $results_dir/7_eco.spef
+if {[info exists routed_constraints_on_parasitics]} {
+    constraints_on_parasitics [list "" $results_dir/7_eco.spef]
+}
 check_constrained $results_dir/7_eco.unconstrained.rpt
 report_stage 7_eco

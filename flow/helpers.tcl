@@ -172,6 +172,21 @@ proc repair_electrical {} {
     }
 }
 
+# Each port delay counts from the register nearest the mean clock arrival when the constraints are
+# read, so on a routed layout they are read again once its parasitics are in, as sign-off reads
+# them. The parasitics follow once more, because a set_load misses a net whose model is built.
+proc constraints_on_parasitics {spef_files} {
+    read_constraints $::sdc_file
+    set_propagated_clock [all_clocks]
+    dict for {corner spef} $spef_files {
+        if {$corner eq ""} {
+            read_spef $spef
+        } else {
+            read_spef -corner $corner $spef
+        }
+    }
+}
+
 # ROUTED REPAIR
 # One round of repair on routed wires: the fill comes out, repairs run on the parasitics that are
 # loaded, every net on a new, moved or resized cell loses its wires, and the router puts them back
