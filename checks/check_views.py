@@ -437,9 +437,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="s for each timing session")
     parser.add_argument("--clock-ports", nargs="*", default=["clk", "cfg_clk"])
     parser.add_argument("--no-timing", action="store_true")
-    parser.add_argument("--known", action="append", metavar="PORT:CHECK", required=True,
+    parser.add_argument("--known", action="append", metavar="PORT:CHECK", default=[],
                         help="a listed difference that applies to this layout, once for each")
+    parser.add_argument("--none-known", action="store_true", help="no listed difference applies to this layout")
     args = parser.parse_args()
+    if bool(args.known) == args.none_known:
+        sys.exit("name the listed differences of this layout with --known, or give --none-known")
     for entry in args.known:
         port, _, check = entry.rpartition(":")
         if (port, check) not in KNOWN_DIFFERENCES:

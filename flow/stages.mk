@@ -68,7 +68,7 @@ VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
 view_inputs = $(1)/6_finish.odb $(1)/6_final.gds $(1)/6_final.def $(1)/views.sdc \
 	$(foreach mode,$(VIEW_MODES),constraints/bsc_$(mode).sdc) flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl \
-	$(FLOW_SHARED)
+	$(PNR_VIEW_HOOK) $(FLOW_SHARED)
 
 # $(call view_session,LAYOUT_DIR): flow/views.tcl on that folder's finished layout
 view_session = /usr/bin/time -f 'views %e s %M kB' -o $(1)/views.time \

@@ -20,6 +20,10 @@ write_spef $views_dir/bsc_$corner.spef
 read_spef $views_dir/bsc_$corner.spef
 
 # TIMING VIEW
+# The router's own timer settings for the views come from the tool's folder.
+if {[info exists ::env(PNR_VIEW_HOOK)] && $::env(PNR_VIEW_HOOK) ne ""} {
+    source $::env(PNR_VIEW_HOOK)
+}
 set model $views_dir/bsc_$corner.lib
 write_timing_model -library_name bsc_$corner $model
 source flow/views_liberty.tcl
