@@ -191,7 +191,7 @@ signoff: finish eco metal g1250-finish views
 # The routed layouts of releases 1.0 to 1.2 must stay byte-equal to those that were released.
 .PHONY: check-release-layouts
 check-release-layouts:
-	sha256sum --check runs/53-routed-layouts.sha256
+	sha256sum --check runs/58-routed-layouts.sha256
 
 # CLOSURE REPORTS
 # The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout
@@ -286,3 +286,6 @@ include eco/metal.mk
 
 # RELEASE 2.0
 include flow/g1250.mk
+
+# RELEASE 2.1
+include flow/g1250lp.mk

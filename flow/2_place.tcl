@@ -63,6 +63,76 @@ proc order_strip {flops} {
     lmap entry [concat $up $down] {lindex $entry 0}
 }
 
+# With scan_gate_radius set, a chain goes on to the nearest flop of the same clock gate within that
+# radius (um), else to the nearest flop. In shift every gate is open, so the skew between gated
+# subtrees lands on the scan paths that cross from one gate to another, and those take hold repair.
+proc clock_gate {flop} {
+    set net [[[[ord::get_db_block] findInst $flop] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            error "the clock of $flop comes from [$driver getName] of $master"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc order_by_gate {flops radius} {
+    set radius [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set left [dict create]
+    foreach flop $flops {
+        lassign [flop_location $flop] name x y
+        dict set left $flop [list $x $y [clock_gate $flop]]
+    }
+    set start [lindex [lsort -integer -index 2 [lmap flop $flops {flop_location $flop}]] 0 0]
+    set order [list $start]
+    lassign [dict get $left $start] x y gate
+    dict unset left $start
+    while {[dict size $left]} {
+        set nearest ""
+        set nearest_distance inf
+        set same ""
+        set same_distance inf
+        dict for {flop place} $left {
+            lassign $place flop_x flop_y flop_gate
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $flop
+                set nearest_distance $distance
+            }
+            if {$flop_gate eq $gate && $distance < $same_distance} {
+                set same $flop
+                set same_distance $distance
+            }
+        }
+        set next [expr {$same ne "" && $same_distance <= $radius ? $same : $nearest}]
+        lappend order $next
+        lassign [dict get $left $next] x y gate
+        dict unset left $next
+    }
+    return $order
+}
+
+proc order_chain {flops} {
+    if {[info exists ::scan_gate_radius]} {
+        return [order_by_gate $flops $::scan_gate_radius]
+    }
+    return [order_strip $flops]
+}
+
 proc end_clear {chain} {
     for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
         if {![dict exists $::capture_ends [plain [lindex $chain $position]]]} {
@@ -93,9 +163,9 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $by_x] / $core_chains}]
     set last [expr {($chain + 1) * [llength $by_x] / $core_chains - 1}]
-    lappend chains [end_clear [order_strip [lrange $by_x $first $last]]]
+    lappend chains [end_clear [order_chain [lrange $by_x $first $last]]]
 }
-lappend chains [end_clear [order_strip $config_list]]
+lappend chains [end_clear [order_chain $config_list]]
 
 # STITCHING
 # The tie that held scan_out low, and any buffer that placement put behind it, is removed once

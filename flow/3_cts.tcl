@@ -127,6 +127,7 @@ balance_clock_gates -placement
 
 # Port delays follow the tree from here on, so the constraints are read again.
 set ::clock_tree_built 1
+restrict_cells
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -45,7 +45,20 @@ proc read_lefs {} {
 # path in far less area than a chain of buffers.
 proc restrict_cells {} {
     set_dont_use $::dont_use
-    unset_dont_use [get_lib_cells $::hold_cells]
+    set hold_cells $::hold_cells
+    if {[info exists ::tree_hold_cells] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        set hold_cells $::tree_hold_cells
+    }
+    unset_dont_use [get_lib_cells $hold_cells]
+
+    # With port_hold_at_loads set, no repair puts a hold cell between an input and its port buffer,
+    # where it would delay every load of the port, the setup-critical ones too.
+    if {[info exists ::port_hold_at_loads] && $::port_hold_at_loads
+        && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach port [all_inputs -no_clocks] {
+            set_dont_touch [get_nets -of_objects $port]
+        }
+    }
 }
 
 # CONSTRAINTS
@@ -129,6 +142,9 @@ proc balance_clock_gates {estimate} {
         set sinks [clock_sinks $output]
         if {![llength $sinks]} continue
         set late [expr {[tcl::mathop::+ {*}[lmap sink $sinks {pin_arrival $sink}]] / [llength $sinks] - $flop_mean}]
+        if {[info exists ::sram_clock_advance] && [[[lindex $sinks 0] getInst] isBlock]} {
+            set late [expr {$late + $::sram_clock_advance}]
+        }
         if {$late < $::gate_skew_limit} continue
         set target [expr {[pin_arrival [$gate findITerm CLK]] - $late}]
         set best [[$gate findITerm CLK] getNet]
@@ -156,6 +172,36 @@ proc balance_clock_gates {estimate} {
             puts [format "clock: %s was %.0f ps late, now on %s" [$gate getName] $late [$best getName]]
         }
     }
+    if {[info exists ::sweep_clock_buffers] && $::sweep_clock_buffers} {
+        sweep_clock_buffers
+        estimate_parasitics $estimate
+    }
+}
+
+# A gate that moves can leave the buffers of its old branch driving nothing; they still toggle.
+proc sweep_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set unloaded {}
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                lappend unloaded [list $inst $net]
+            }
+        }
+        if {![llength $unloaded]} break
+        foreach entry $unloaded {
+            lassign $entry inst net
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "clock: $removed buffers without loads removed"
 }
 
 # ELECTRICAL REPAIR

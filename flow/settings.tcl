@@ -76,7 +76,10 @@ set reset_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fill_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # SPEED GRADE
-# A grade's own settings file, named by FLOW_SETTINGS, is read last and overrides the lines above.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A grade's own settings files, named in order by FLOW_SETTINGS, are read last and override the lines
+# above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }
