@@ -159,3 +159,13 @@ power-ratio: power-reports
 FORCE:
 
 .DEFAULT_GOAL := $(verif_default_goal)
+
+# BENCH COMPARISON
+# Every bench run of a design file on two source copies, each with its files.f, bench.f and sim/.
+bench_command = poppy sim --threads 2 --seed 1 -f {rtl} {models} -f {bench} --top bsc_tb
+COMPARE_DIR ?= $(BUILD)/compare
+
+.PHONY: bench-compare
+bench-compare:
+	python3 tests/bench_compare.py --command '$(bench_command)' --design $(COMPARE_DESIGN) \
+		--before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) --args '$(BENCH_ARGS)' --out $(COMPARE_DIR) --jobs 6
