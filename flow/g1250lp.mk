@@ -1,21 +1,53 @@
 # RELEASE 2.1, THE GRADE'S POWER AND AREA RECOVERY
 # Release 2.0's sources and constraints, synthesized and laid out again with the grade's flow
-# settings and one more settings file read after them.
+# settings and one more settings file read after them. LP_PATCHES can name RTL patches for a trial,
+# such as eco/g1250lp/status_gate.patch.
 LP_DIR = $(BUILD)/g1250lp
+LP_SRC = $(LP_DIR)/src
 LP_SYNTH_DIR = $(LP_DIR)/synth
 LP_PNR_DIR = $(LP_DIR)/pnr
+LP_PATCHES ?=
 LP_SETTINGS = $(GRADE_SETTINGS) flow/settings_1250_lp.tcl
 LP_DONT_USE = $(GRADE_DONT_USE)
 
+# SOURCES
+.PHONY: lp-src lp-synth
+lp-src: $(LP_DIR)/src.done
+
+$(LP_DIR)/src.sha256: $(GRADE_DIR)/src.done FORCE
+	$(call input_digest,$@,$(GRADE_DIR)/src.sha256 $(LP_PATCHES),)
+
+$(LP_DIR)/src.done: $(LP_DIR)/src.sha256
+	@$(call when_changed,$<,$@,rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r $(GRADE_SRC)/. $(LP_SRC)/ \
+		&& for patch in $(LP_PATCHES); do echo "applying $$patch"; \
+			patch -s -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
+		&& sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(LP_SRC)/files.f \
+		&& sed 's|^tb/|$(LP_SRC)/tb/|' $(LP_SRC)/tb/bench.f > $(LP_SRC)/bench.f \
+		&& sed -i 's|$(GRADE_SRC)/|$(LP_SRC)/|g' $(LP_SRC)/design.json \
+		&& touch $@)
+
 # SYNTHESIS
-.PHONY: lp-synth
 lp-synth: $(LP_SYNTH_DIR)/bsc.v
 
-$(LP_SYNTH_DIR)/inputs.sha256: $(GRADE_DIR)/src.done FORCE
-	$(call input_digest,$@,$(GRADE_SRC)/files.f $(GRADE_SRC)/rtl/*.sv $(GRADE_SDC) $(GRADE_PERIOD) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) lanes=$(LANES) $(LP_DONT_USE))
+$(LP_SYNTH_DIR)/inputs.sha256: $(LP_DIR)/src.done FORCE
+	$(call input_digest,$@,$(LP_SRC)/files.f $(LP_SRC)/rtl/*.sv $(GRADE_SDC) $(GRADE_PERIOD) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) lanes=$(LANES) $(LP_DONT_USE))
 
 $(LP_SYNTH_DIR)/bsc.v: $(LP_SYNTH_DIR)/inputs.sha256
-	@$(call when_changed,$<,$@,$(call synthesize,$(LP_SYNTH_DIR),$(LANES),$(GRADE_SRC)/files.f,$(GRADE_SDC),$(LP_DONT_USE)))
+	@$(call when_changed,$<,$@,$(call synthesize,$(LP_SYNTH_DIR),$(LANES),$(LP_SRC)/files.f,$(GRADE_SDC),$(LP_DONT_USE)))
+
+# EQUIVALENCE
+# Release 2.1's synthesized netlist, with any patch of LP_PATCHES, against release 2.0's RTL.
+# LP_PROOF_NETLIST can name the netlist of a damaged patch.
+LP_EQ_DIR = $(LP_DIR)/eq
+LP_PROOF_NETLIST = $(LP_SYNTH_DIR)/bsc.v
+LP_PROOF_STAGES = $(LP_SYNTH_DIR)/stages
+
+.PHONY: lp-prove-gates
+lp-prove-gates: RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(GRADE_SRC)/files.f)
+lp-prove-gates: $(LP_SYNTH_DIR)/bsc.v
+	mkdir -p $(LP_EQ_DIR)
+	$(call reference,$(LP_EQ_DIR)/release_2.0_reference.v,$(LANES),)
+	$(call equivalence,$(LP_EQ_DIR)/gates,$(EQ_SYNTH_JOB),$(LP_EQ_DIR)/release_2.0_reference.v,$(LP_PROOF_NETLIST),$(LP_PROOF_STAGES))
 
 # LAYOUT
 LP_FLOW_SHARED = $(FLOW_SHARED) $(LP_SETTINGS) $(GRADE_CONSTRAINTS)
@@ -76,8 +108,8 @@ LP_CHAINS ?= $(LP_PNR_DIR)/scan_chains.txt
 
 LP_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(LP_VERIF_DIR) \
 	GATE_NETLIST=$(LP_NETLIST) SCAN_CHAINS=$(LP_CHAINS) \
-	RTL_LIST=$(GRADE_SRC)/files.f RTL_MODELS="$(wildcard $(GRADE_SRC)/sim/*.sv)" \
-	BENCH_LIST=$(GRADE_SRC)/bench.f SYNTH_NETLIST=$(LP_SYNTH_DIR)/bsc.v \
+	RTL_LIST=$(LP_SRC)/files.f RTL_MODELS="$(wildcard $(LP_SRC)/sim/*.sv)" \
+	BENCH_LIST=$(LP_SRC)/bench.f SYNTH_NETLIST=$(LP_SYNTH_DIR)/bsc.v \
 	BENCH_ARGS="$(GRADE_BENCH_ARGS)" POWER_SDC=$(GRADE_SDC) \
 	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(GRADE_PARTIAL_OFFERED)
 
@@ -106,11 +138,13 @@ lp-cell-models:
 lp-scan-shift: lp-cell-models
 	$(LP_SIM) scan-shift
 
-lp-fourstate: lp-cell-models g1250-src
+lp-fourstate: lp-cell-models lp-src
 	$(LP_SIM) fourstate
 
-$(LP_VERIF_DIR)/bench.sha256: g1250-src FORCE
-	$(call input_digest,$@,$(GRADE_BENCH_INPUTS),$(GRADE_BENCH_ARGS) $(GRADE_PATTERNS))
+LP_BENCH_INPUTS = $(shell cat $(LP_SRC)/bench.f 2>/dev/null) $(wildcard $(foreach run,$(ECO_BENCH_RUNS),$(LP_SRC)/tests/cases/$(run)/*))
+
+$(LP_VERIF_DIR)/bench.sha256: lp-src FORCE
+	$(call input_digest,$@,$(LP_BENCH_INPUTS),$(GRADE_BENCH_ARGS) $(GRADE_PATTERNS))
 
 lp-power-ratio: lp-cell-models $(LP_VERIF_DIR)/bench.sha256
 	cmp -s $(LP_VERIF_DIR)/bench.sha256 $(LP_VERIF_DIR)/power/bench.sha256 || rm -rf $(LP_VERIF_DIR)/power
@@ -124,7 +158,7 @@ lp-breakdown: lp-power-ratio
 
 # HAND-OFF VIEWS
 LP_VIEWS_DIR = $(LP_PNR_DIR)/views
-LP_POWER_ARGUMENTS = VERIF_DIR=$(LP_VERIF_DIR) GATE_NETLIST=$(LP_NETLIST) BENCH_LIST=$(GRADE_SRC)/bench.f \
+LP_POWER_ARGUMENTS = VERIF_DIR=$(LP_VERIF_DIR) GATE_NETLIST=$(LP_NETLIST) BENCH_LIST=$(LP_SRC)/bench.f \
 	BENCH_ARGS="$(GRADE_BENCH_ARGS)" POWER_SDC=$(GRADE_SDC) \
 	POWER_ARGS_workload=+offered=$(GRADE_OFFERED) POWER_ARGS_partial=+offered=$(GRADE_PARTIAL_OFFERED)
 
@@ -159,12 +193,12 @@ lp-check-abstract-equal:
 # CONTINUOUS INTEGRATION
 # Release 2.1 through placement: the early sign-off of its placed layout, equivalence of the placed
 # netlist with the RTL, and the floorplan and scan targets.
-LP_EQ_DIR = $(LP_DIR)/eq
 
 .PHONY: lp-early lp-eq-place lp-check-placed lp-ci
 lp-early: $(LP_PNR_DIR)/2_place.def
 	signoff run signoff/bsc_1250_lp.toml --early $< --out $(BUILD)/signoff-lp-early
 
+lp-eq-place: RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(LP_SRC)/files.f)
 lp-eq-place: $(LP_PNR_DIR)/2_place.v $(LP_SYNTH_DIR)/bsc.v
 	mkdir -p $(LP_EQ_DIR)
 	$(call reference,$(LP_EQ_DIR)/place_reference.v,$(LANES),$(EQ_PLACE_DROPPED))
