@@ -239,7 +239,7 @@ CHECK_VIEWS_DIR ?= $(PNR_DIR)/views
 
 check-views:
 	python3 checks/check_views.py --views $(PNR_DIR)/views --def $(PNR_DIR)/6_final.def --out $(CHECKS_DIR)/views \
-		--known 'reg_wdata[0]:setup' --known 'egr_ready:hold'
+		--known 'reg_wdata[0]:setup'
 
 # The hand-off abstract in a chip-level trial of the open router: every signal pin joined to a top
 # pin and routed (checks/abstract_route.tcl). ORIGIN_SHIFT="X Y" moves the block off its grid.

@@ -26,15 +26,10 @@ KNOWN_DIFFERENCES = {
     ("reg_wdata[0]", "setup"): "the model counts the delay of the port net's 14.8 fF of wire from an ideal edge "
                                "on the pin, on top of the driver's delay into that wire as pin capacitance, "
                                "where flat timing counts the wire once in the driver's delay",
-    ("egr_ready", "hold"): "the model's hold table gives a longer hold at the chip's slews than the flat path "
-                           "to the egress flops (cause not traced further)",
-    ("scan_en", "hold"): "on the metal ECO layout of release 1.2, where scan_en also feeds the counters' read "
-                         "logic, the model's hold table gives less slack than the flat path to the scan "
-                         "enables (cause not traced further)",
-    ("egr_data*", "hold"): "on the layout of release 2.0, whose egress outputs leave through the read pointer's "
-                           "select, the slow model's hold at these outputs is up to 5.1 ps under flat timing "
-                           "(cause not traced further)",
-    ("egr_tag*", "hold"): "as for egr_data on the layout of release 2.0",
+    ("reg_wdata[17]", "setup"): "as for reg_wdata[0], on the layout of release 2.1",
+    ("reg_wdata[17]", "hold"): "on the layout of release 2.1 the hold arc, raised by the delay of the port "
+                               "net's wire so that it is never optimistic, comes out up to 5.4 ps above flat "
+                               "timing at FF",
 }
 # A port name of the list may hold a '*', which matches any run of characters in the port's name.
 # The differences that apply to the layout under check, each named by --known: a layout names its own,

@@ -114,7 +114,7 @@ views: metal-views
 
 metal-check-views:
 	python3 checks/check_views.py --views $(METAL_VIEWS_DIR) --def $(METAL_PNR_DIR)/6_final.def --out $(METAL_CHECKS_DIR)/views \
-		--known 'reg_wdata[0]:setup' --known 'scan_en:hold'
+		--known 'reg_wdata[0]:setup'
 
 metal-check-sdc:
 	$(MAKE) --no-print-directory check-sdc CHECK_VIEWS_DIR=$(METAL_VIEWS_DIR) CHECKS_DIR=$(METAL_CHECKS_DIR)

@@ -191,7 +191,7 @@ views: g1250-views
 
 g1250-check-views:
 	python3 checks/check_views.py --views $(GRADE_VIEWS_DIR) --def $(GRADE_PNR_DIR)/6_final.def --out $(GRADE_CHECKS_DIR)/views \
-		--sdc $(GRADE_SDC) --limits signoff/bsc_1250.limits.toml --known 'egr_data*:hold' --known 'egr_tag*:hold'
+		--sdc $(GRADE_SDC) --limits signoff/bsc_1250.limits.toml --none-known
 
 g1250-check-sdc:
 	$(MAKE) --no-print-directory check-sdc CHECK_VIEWS_DIR=$(GRADE_VIEWS_DIR) CHECKS_DIR=$(GRADE_CHECKS_DIR) \
