@@ -174,10 +174,10 @@ signoff-fast:
 ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Release 1.0's layout, release 1.1's ECO on it, release 1.2's metal ECO on that and release 2.0's
-# layout, each with its own checks and its sign-off run. Release 1.2's run fails on its open tool row,
-# so it comes last.
-signoff: finish eco metal g1250-finish views
+# Release 1.0's layout, release 1.1's ECO on it, release 1.2's metal ECO on that, and the layouts of
+# releases 2.0 and 2.1, each with its own checks and its sign-off run. Release 1.2's run fails on its
+# open tool row, so it comes last.
+signoff: finish eco metal g1250-finish lp-finish views
 	$(MAKE) check-release-layouts
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
@@ -185,6 +185,8 @@ signoff: finish eco metal g1250-finish views
 	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
 	$(MAKE) g1250-own-checks g1250-check-views g1250-check-sdc g1250-check-abstract g1250-check-abstract-equal
 	signoff run signoff/bsc_1250.toml --out $(BUILD)/signoff/bsc_1250 $(SIGNOFF_ARGS)
+	$(MAKE) lp-own-checks lp-check-views lp-check-sdc lp-check-abstract lp-check-abstract-equal
+	signoff run signoff/bsc_1250_lp.toml --out $(BUILD)/signoff/bsc_1250_lp $(SIGNOFF_ARGS)
 	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
 	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
 
@@ -268,7 +270,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci
+ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci lp-ci
 
 FORCE:
 
