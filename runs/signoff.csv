@@ -35,6 +35,24 @@ bsc_1250,setup_slack_ns,0.008499
 bsc_1250,synth_cells,52299
 bsc_1250,timed_endpoints,48718
 bsc_1250,wire_length_um,454912
+bsc_1250_lp,bench_cycles,62847
+bsc_1250_lp,bench_ingress_rate_pct,94.2
+bsc_1250_lp,bench_offered_pct,58.63
+bsc_1250_lp,bench_window_end_ns,49154
+bsc_1250_lp,bench_window_start_ns,12881.2
+bsc_1250_lp,cell_area_um2,8710.05
+bsc_1250_lp,core_area_um2,27629.7
+bsc_1250_lp,die_area_um2,29113.3
+bsc_1250_lp,excepted_endpoints,2500
+bsc_1250_lp,exceptions,15
+bsc_1250_lp,hold_slack_ns,0.002476
+bsc_1250_lp,max_delays_ns,4.8
+bsc_1250_lp,period_ns,0.8
+bsc_1250_lp,power_mw,47.1262
+bsc_1250_lp,setup_slack_ns,0.013059
+bsc_1250_lp,synth_cells,52299
+bsc_1250_lp,timed_endpoints,48718
+bsc_1250_lp,wire_length_um,455302
 bsc_eco,bench_cycles,56196
 bsc_eco,bench_ingress_rate_pct,94.2
 bsc_eco,bench_offered_pct,64.99
