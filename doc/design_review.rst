@@ -559,3 +559,109 @@ taken into the plan, each with the run or test that covers it.
        four items (run 56), and ``make g1250-check-straps``
        (``checks/m7_straps.py``, 19 straps a net) with its planted fault, a
        VDD strap moved one M7 track
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (the grade's power and area recovery) has five
+findings (H1 to H5), and a reading of release 2.0 as it landed has five more
+(J1 to J5). Each has the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The cell target compared two counts: release 2.0's 61,357 includes
+       its 660 spares, and a count without them would win 660 cells for
+       nothing.
+     - high
+     - Both sides are counted as ``make g1250-check-cells`` counts them,
+       spares included, and the bound is 58,289. Run 56's record is
+       corrected.
+     - ``make lp-check-cells`` beside run 56's count by the same script, and
+       the breakdown's total held to it (runs 58 and 63)
+   * - H2
+     - Synthesis is flat, so most cells have no module, and layouts that
+       differ in one setting move path classes by tens of ps, which the next
+       totals would credit to the change.
+     - high
+     - ``make g1250-breakdown`` counts an unnamed cell to the module of the
+       registers it feeds and a shared cone as a line of its own; each trial
+       is judged on the cells that it touches.
+     - Run 58 (release 2.0), the trial table of run 62 and the breakdown of
+       release 2.1 in run 63
+   * - H3
+     - Levers that move clock arrival (SRAM launch, fewer clock buffers, gate
+       moves) spend the 40 ps port skew that sign-off holds every register
+       to.
+     - high
+     - The SRAM clocks, which are no registers, move ahead of the registers;
+       no register's clock is moved on purpose, and the flow reports skew
+       after the tree (``3_cts.skew.rpt``).
+     - Sign-off's clocks group on release 2.1, 16 of 16 items with port
+       skew (run 63)
+   * - H4
+     - The full adder would return on placed slack that routing takes back
+       (lane class -95.3 ps, ingress -61.3 ps from run 55 to 56).
+     - high
+     - The cell returns only in a class whose placed slack exceeds its loss
+       plus the floor. Synthesis has no cell choice by module and keeps the
+       full adder on the multiply and window chains even under a 680 ps
+       period, so it was not brought back.
+     - Run 62 (full adder trials in synthesis)
+   * - H5
+     - Scan order by clock-tree leaf does not exist at stitch time, and a
+       re-stitch after the tree breaks the chain check at placement.
+     - high
+     - The chains are ordered by clock gate at stitch time, which the
+       netlist gives: nearest flop of the same gate within 20 um.
+     - The hold-repair line (scan inputs 2,579 to 550 cells, run 62),
+       ``make lp-scan-shift`` (16 chains, 0 mismatches) and sign-off's
+       ``shift`` hold (run 63)
+   * - J1
+     - The grade's read-back times 53 shift endpoints against 296, because
+       the kit's clock gate passes no edge with its test enable held at 1.
+     - high
+     - The read-back times the gated registers in shift as the class report
+       does and fails where a register has no clock arrival; the integration
+       notes say what a chip team's timer must do.
+     - Run 60 (four layouts' counts) and its planted fault, a shift SDC that
+       holds one gate's SE
+   * - J2
+     - The timers disagreed by 9.7 ps on the worst path, and the class
+       report read it failing.
+     - high
+     - The class report, the flow's finish and release 2.1's routed repairs
+       read the constraints once the parasitics are in, as sign-off does;
+       1.9 ps of extraction difference remains. Floor: 7 ps setup, 8 ps hold
+       at FF.
+     - Run 59
+   * - J3
+     - The egress proof was not in the project.
+     - high
+     - ``make prove-egress`` proves release 2.0's egress equal to release
+       1.2's at the ports.
+     - Run 61, the planted fault ``egress_reload`` (counterexample), and
+       ``lp_egress_proof`` in release 2.1's sign-off
+   * - J4
+     - Release 2.0's DRC draws stopped while the last still added 12 windows.
+     - low
+     - Draws ran on in the background; the row ``g1250_drc_windows`` is
+       narrowed to what they reached.
+     - ``make g1250-drc-windows`` and the pending row (run 63)
+   * - J5
+     - Run 56's cell count was said to leave the spares out, and the slow
+       view's hold at the egress outputs was 5.1 ps pessimistic with no
+       cause.
+     - low
+     - The record is corrected. The router's timer took an AO22's two inputs
+       from one read pointer as switching together; the views are written
+       with each input timed on its own.
+     - Runs 58 and 59, and the view checks of every layout with no listed
+       egress difference (run 63)

@@ -251,6 +251,26 @@ low and ``scan_mode`` still high, and the clock gates then follow their
 functional enables. The shift of all 16 chains (9,639 flops) on the ECO
 netlist is recorded in ``runs/47-eco-signoff.rst``.
 
+Timing in shift
+~~~~~~~~~~~~~~~
+
+The ``shift`` constraints hold ``scan_mode`` and ``scan_en`` at 1, which
+holds the test enable of every clock gate at 1. A timer that takes the kit's
+clock gate's clock arc as conditional on its enables, OpenSTA among them,
+then passes no rising edge through the gate and leaves the gated registers,
+and the ports they drive, untimed without a message. On release 2.0 that is
+9,656 of 9,730 registers, all 211 egress registers among them, with
+``egr_data``, ``egr_tag``, ``reg_rdata`` and ``scan_out``. To time the block
+in shift from the hand-off netlist and parasitics, the chip's timer must
+release the case analysis on ``scan_en``, hold the SE pins of the block's
+scan flops (``SDFH*``) at 1 instead, and set a false path from ``scan_en``,
+which is static throughout the mode and timed in ``func``. A timer that
+propagates the clock through an open gate needs none of this. Either way
+every register must have a clock arrival. At the slow corner we expect 9,664
+timed register clock pins on releases 2.0 and 2.1 (the 66 spare flops have a
+tied clock pin), and on release 2.0 20,737 setup and 20,086 hold endpoints
+(run 60).
+
 Spare cells
 -----------
 

@@ -56,7 +56,7 @@ Sign-off's worst setup is +8.5 ps at SS on ``egr_ready`` into a read
 pointer copy, its worst hold +7.8 ps at FF on ``reg_addr[11]``. The project's
 class report reads that ready path 1.2 ps short on the flow's extraction,
 where sign-off's own gives +8.5 ps and the view check's flat timing +6.6 ps.
-The cause of the spread was not traced.
+The cause of the spread was not traced here; run 59 traces it.
 
 .. list-table:: Worst slack by class on the routed layout, ``func`` (ps, ``make timing-classes`` with the grade's constraints, the flow's extraction)
    :header-rows: 1
@@ -131,8 +131,10 @@ Own checks
    * - Check
      - Result
    * - ``make g1250-check-cells``
-     - 61,357 cells, SLVT 10.8%, 9,648 of 9,656 flops behind clock gates
-       (99.9%), the 660 spares left out
+     - 61,357 cells, the 660 spares among them, SLVT 10.8%, 9,648 of 9,656
+       flops behind clock gates (99.9%), the spare flops left out of that
+       share (corrected after run 58: this record first said the count
+       left the spares out)
    * - ``make g1250-check-floorplan``
      - all targets met, die 207.36 x 140.40 um, utilization 54.9%, 16
        chains of 9,652 scan flops
@@ -153,7 +155,7 @@ Own checks
    * - ``make g1250-check-views``
      - the views match the layout; no model arc over 0.6 ps optimistic, the
        egress outputs' hold on the slow model up to 5.1 ps pessimistic
-       (listed)
+       (listed; run 59 finds the cause and corrects the views)
    * - ``make g1250-check-sdc``
      - hand-off constraints equal to the project's in both modes
    * - ``make g1250-check-abstract``
