@@ -21,6 +21,7 @@ FLOW_PREFIXES = {
     "split": "setup repair",
     "clone": "setup repair",
     "gate_clone": "setup repair",
+    "remap": "setup repair",
     "clkbuf": "clock tree buffers",
     "clkbuf_leaf": "clock tree buffers",
     "clkload": "clock tree buffers",
