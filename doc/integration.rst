@@ -22,8 +22,9 @@ gives what it changes, what the chip takes again and which check stands in
 for the open item.
 
 Release 2.0 is a speed grade of release 1.2 at 1.25 GHz, a new layout in
-the same abstract. The section "Release 2.0" gives what the chip sees
-differently.
+the same abstract, and release 2.1 is the same grade built again for power
+and area. The sections "Release 2.0" and "Release 2.1" give what the chip
+sees differently.
 
 Clocks and resets
 -----------------
@@ -560,5 +561,30 @@ the same four slots without change.
   release 1.1's, and the grade's chain list comes with its netlist.
 - The same 66 spare clusters as release 1.1 stand on the same grid, all
   free, so the grade can take a metal-only fix.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 built again for power and area, a drop-in in the
+same slots: the function, ``clk`` at 800 ps, the port budgets, the abstract,
+the M7 straps and the 66 spare clusters are release 2.0's, and ``make
+lp-check-abstract-equal`` finds the abstract equal to release 2.0's pin by
+pin.
+
+- The timing models, the netlist, the GDS, the SPEF and the power reports
+  are new, and the chip must time, simulate and merge the block again with
+  release 2.0's constraints of both modes. The egress outputs' hold at FF
+  on flat timing is 3.3 ps, against 13.1 ps on release 2.0.
+- At TT the standard cells take 15.31 mW at full load (release 2.0 15.27
+  mW), 1.26 mW idle (1.58 mW) and 34.2% at partial load. Sign-off's block
+  power with the SRAM budgets is 47.1 mW, and the worst static IR drop
+  0.76% on VDD at the same feed points (run 63).
+- The 16 scan chains keep release 2.0's lengths, but each is stitched
+  nearest flop of the same clock gate first, so their order differs; the
+  chain list comes with the netlist.
+- The timing views of every release are now written with the inputs of a
+  gate timed one at a time, as sign-off times them. Release 2.0's earlier
+  slow view gave its egress outputs up to 5.1 ps less hold than flat
+  timing; take the views of run 64.
 
 The state of sign-off and the measured results are given in the README.

@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Version 2.1
+-----------
+
+Release 2.1 of ``bsc`` is release 2.0 built again for power and area: the
+same function at 800 ps, the same abstract, M7 straps, spare clusters and 16
+scan chains, from synthesis of release 2.0's sources with its constraints
+unchanged and one more flow settings file (``flow/settings_1250_lp.tcl``).
+Level ``bsc_1250_lp`` signs it off with the grade's locked limits.
+
+Release 2.1 is commit 6228353. Its whole sign-off with ``--record`` gave
+SIGNOFF PASS (run 63), and its clean release run is run 64. Of its recovery
+targets, the idle and partial-load targets are met and the full-load power
+and the cell count are missed, each after three attempts (run 62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup, hold (sign-off, SS and FF)
+     - +8.5 ps, +7.8 ps
+     - +13.1 ps, +2.5 ps
+   * - Routed standard cells, spares included (target at most 58,289)
+     - 61,357
+     - 59,487
+   * - Standard-cell power at TT, full load (target at most 14.50 mW)
+     - 15.27 mW
+     - 15.31 mW
+   * - Idle (at most 1.583 mW and 15%), partial (at most 45%)
+     - 1.583 mW, 10.4%; 35.0%
+     - 1.259 mW, 8.2%; 34.2%
+   * - Leakage at TT, standard cells (workload report)
+     - 114.6 uW
+     - 113.5 uW
+   * - SLVT share, flops behind clock gates
+     - 10.8%, 99.9%
+     - 10.5%, 99.9%
+   * - Hold cells, setup repair cells, clock tree buffers
+     - 4,075, 3,866, 601
+     - 1,912, 4,899, 704
+   * - Sign-off's block power with the SRAM budgets
+     - 47.1 mW
+     - 47.1 mW
+   * - Static IR drop, worse rail
+     - 0.77% (VDD)
+     - 0.76% (VDD)
+   * - Worst port setup at SS, flat: ``egr_``, ``ing_``, ``reg_``
+     - 6.6, 75.6, 1,513 ps
+     - 12.9, 61.9, 1,493 ps
+
+What changes for the chip:
+
+- The abstract does not change: ``make lp-check-abstract-equal`` finds it
+  equal to release 2.0's pin by pin, and sign-off's frozen check holds
+  release 1.0's ports, pins, pin order and outline.
+- The timing models, the netlist, the GDS, the SPEF and the power reports
+  are new; the constraints are release 2.0's. The worst egress hold at FF on
+  flat timing is 3.3 ps (release 2.0: 13.1 ps).
+- The scan chains are stitched anew, nearest flop of the same clock gate
+  first, 16 chains with the same lengths as release 2.0's.
+
+Corrections to earlier releases:
+
+- The timing views of releases 1.0, 1.2 and 2.0 were written with the
+  router taking the inputs of a gate that carry one signal as switching
+  together, which gave release 2.0's egress outputs up to 5.1 ps less hold
+  on the slow view than flat timing (release 1.0's ``egr_ready`` and release
+  1.2's ``scan_en`` hold were listed the same way). They are written again
+  with each input timed on its own (run 59); the views of run 64 replace the
+  released ones. No view was optimistic before or after.
+- Run 56 gave release 2.0's 61,357 cells as leaving the spares out; the
+  count includes them.
+- The hand-off ``shift`` constraints are unchanged, but a timer that passes
+  no edge through a clock gate with its test enable held at 1 leaves the
+  gated registers untimed in that mode (integration notes, Timing in shift).
+
+Estimates and open items:
+
+- The full-load power and cell targets are missed (run 63). A clock-gate
+  patch of the window lanes drew 13.94 mW on its routed layout, with the
+  bench cycle-identical to release 2.0, but its layout was not closed and
+  the patch is not in the release (run 62).
+- Sign-off's hold at FF is +2.5 ps.
+- Sign-off's DRC draws and the flow's deck share the DRC windows as in the
+  pending rows ``g1250_drc_windows`` and ``lp_drc_windows``.
+
 Version 2.0
 -----------
 

@@ -331,3 +331,61 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router), 0 non-stock markers (315 windows)
      - 8,770 (sign-off's cell area)
+   * - ``58-breakdown-release-2.0``
+     - Release 2.0's routed layout by origin, timer group and module
+       (``make g1250-breakdown``): the clock pins of always-clocked registers
+       and the tree hold 10.3 of 15.27 mW; hold cells 4,075 for 0.25 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,357 cells, spares included
+   * - ``59-timer-spread``
+     - The egr_ready path in four timers, item by item; the project's
+       reports read constraints before parasitics (7.8 ps), extraction 1.9
+       ps; the slow view's egress hold traced to joint inputs
+     - +6.6 (class report, was -1.2)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - ``60-shift-readback``
+     - The read-back times the gated registers in ``shift`` and fails on an
+       unclocked register; four layouts' endpoint counts
+     - +118.2 (release 2.0, shift)
+     - 0
+     - +27.6
+     - -
+     - -
+     - -
+   * - ``61-egress-proof``
+     - ``make prove-egress``: release 2.0's egress equal to release 1.2's
+       at the ports (PDR, 7 s); planted fault caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``62-recovery-trials``
+     - Release 2.1's trials p1 to t5 at placement, tree and finish, the
+       full adder in synthesis, clock tree settings, power-priced repair,
+       and the window clock-gate patch (13.94 mW, not closed)
+     - +12.2 (t5, flow)
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - 59,487 cells (t5)
+   * - ``63-release-2.1-signoff``
+     - Release 2.1 through routing, own checks, views, whole sign-off with
+       --record: SIGNOFF PASS; power 15.31 mW and 59,487 cells, both
+       targets missed
+     - +13.1
+     - 0
+     - +2.5
+     - 0
+     - 0 (router)
+     - 8,710 (sign-off's cell area)
