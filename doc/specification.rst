@@ -770,6 +770,21 @@ grid, once the scan chains are stitched, so that it can take a metal-only
 fix. They are fixed and kept from repair, and the spare flops are on no
 clock tree and no chain.
 
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is the grade built again from release 2.0's sources and
+constraints, with its function, clock, port budgets, abstract, M7 straps,
+spare clusters and 16 scan chains, to targets of its own: full-load
+standard-cell power at most 14.50 mW and at most 58,289 routed standard
+cells, spares included (5% under release 2.0's 15.27 mW and 61,357), idle
+power not above release 2.0's 1.583 mW and at most 15% of the new full
+load, partial load at most 45%, and every other figure as for release 2.0.
+Its flow settings are a file of their own (``flow/settings_1250_lp.tcl``)
+read after the grade's. The scan chains are ordered by clock gate, because
+in shift every gate is open and a link from one gate's registers to
+another's takes the skew between their branches as hold.
+
 RTL freeze
 ----------
 
