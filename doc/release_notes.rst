@@ -85,8 +85,11 @@ Estimates and open items:
   bench cycle-identical to release 2.0, but its layout was not closed and
   the patch is not in the release (run 62).
 - Sign-off's hold at FF is +2.5 ps.
-- Sign-off's DRC draws and the flow's deck share the DRC windows as in the
-  pending rows ``g1250_drc_windows`` and ``lp_drc_windows``.
+- Sign-off's DRC draws reached 184 of the 315 windows of release 2.1's
+  layout, with no marker outside the stock rules; the other 131 are not
+  checked, neither by sign-off nor by the flow's deck (pending row
+  ``lp_drc_windows``). On release 2.0's layout the draws now reach 238, and
+  the flow's deck checked the rest in run 57.
 
 Version 2.0
 -----------
