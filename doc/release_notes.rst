@@ -10,8 +10,12 @@ scan chains, from synthesis of release 2.0's sources with its constraints
 unchanged and one more flow settings file (``flow/settings_1250_lp.tcl``).
 Level ``bsc_1250_lp`` signs it off with the grade's locked limits.
 
-Release 2.1 is commit 6228353. Its whole sign-off with ``--record`` gave
-SIGNOFF PASS (run 63), and its clean release run is run 64. Of its recovery
+Release 2.1 is commit 6228353, and it is signed off: one ``make signoff``
+with the release bars from a clean checkout of the commit gave SIGNOFF PASS
+on ``bsc_1250_lp`` with nothing open, and rebuilt and signed off releases
+1.0 to 2.0 with their earlier results, their routed layouts byte-equal to
+those of run 57 (``runs/64-release-2.1.rst``). Its figures equal those of
+the whole sign-off with ``--record`` of run 63. Of its recovery
 targets, the idle and partial-load targets are met and the full-load power
 and the cell count are missed, each after three attempts (run 62).
 
@@ -85,8 +89,8 @@ Estimates and open items:
   bench cycle-identical to release 2.0, but its layout was not closed and
   the patch is not in the release (run 62).
 - Sign-off's hold at FF is +2.5 ps.
-- Sign-off's DRC draws reached 184 of the 315 windows of release 2.1's
-  layout, with no marker outside the stock rules; the other 131 are not
+- Sign-off's DRC draws reached 219 of the 315 windows of release 2.1's
+  layout, with no marker outside the stock rules; the other 96 are not
   checked, neither by sign-off nor by the flow's deck (pending row
   ``lp_drc_windows``). On release 2.0's layout the draws now reach 238, and
   the flow's deck checked the rest in run 57.

@@ -185,12 +185,12 @@ Not run or open
 - The power and cell targets are missed, with the figures above.
 - Sign-off's hold at FF is +2.5 ps, under the 8 ps by which run 59 saw the
   flow's extraction read FF hold better than sign-off's; sign-off passes.
-- DRC windows. Sign-off's own run drew 63 of the 315 windows. Five more
-  draws (seeds 1 to 5, ``build/g1250lp/drc/``, about 10 min each at three
-  cores) reached 184, all passing with no marker outside the stock rules,
-  adding 37, 30, 19, 23 and 12 windows (``make lp-drc-windows``). The draws
-  were stopped for the release run, and the flow's deck was not run on the
-  other 131 (pending row ``lp_drc_windows``). On release 2.0's layout the
+- DRC windows. Sign-off's own run drew 63 of the 315 windows. Eleven more
+  draws (seeds 1 to 11, ``build/g1250lp/drc/``, about 10 min each at three
+  cores) reached 219, all passing with no marker outside the stock rules;
+  seeds 5 to 11 added 12, 12, 5, 4, 5, 3 and 6 windows (``make
+  lp-drc-windows``). The draws stopped when the session landed, and the
+  flow's deck was not run on the other 96 (pending row ``lp_drc_windows``). On release 2.0's layout the
   draws went on to seed 18 and reached 238 windows, the last ten adding 1 to
   7 each; the other 77 are among the 129 that the flow's deck checked in run
   57 (pending row ``g1250_drc_windows``).

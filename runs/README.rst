@@ -389,3 +389,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router)
      - 8,710 (sign-off's cell area)
+   * - ``64-release-2.1``
+     - Clean ``make signoff`` of 6228353 with the release bars: releases
+       1.0, 1.1, 2.0 and 2.1 SIGNOFF PASS, release 1.2 FAIL on its
+       ``tool:`` row only; releases 1.0 to 2.0 byte-equal to run 57
+     - +13.1
+     - 0
+     - +2.5
+     - 0
+     - 0 (router), 0 non-stock markers in the drawn windows
+     - 8,710 (sign-off's cell area)
