@@ -29,6 +29,9 @@ reference = gatesyn ref --top bsc -G LANES=$(2) --threads $(THREADS) \
 # $(call simulate,TEST,SEED[,FILE_LIST]): one testbench run, on rtl/files.f or another list
 simulate = poppy sim -f $(if $(3),$(3),rtl/files.f) $(SIM_MODELS) -f tb/bench.f --top bsc_tb --threads $(THREADS) --seed $(2) +test=$(1) +seed=$(2)
 
+# $(call simulate_copy,SOURCES,TEST): one testbench run on a source copy's RTL, models and bench
+simulate_copy = poppy sim -f $(1)/files.f $(1)/sim/*.sv -f $(1)/bench.f --top bsc_tb --threads $(THREADS) --seed 1 +test=$(2) +seed=1
+
 # $(call unit_simulate,FILES,TOP,SEED): a unit testbench on its own file list
 unit_simulate = poppy sim $(1) --top $(2) --threads $(THREADS) --seed $(3) +seed=$(3)
 
