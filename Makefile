@@ -175,9 +175,9 @@ ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Release 1.0's layout, release 1.1's ECO on it, release 1.2's metal ECO on that, and the layouts of
-# releases 2.0 and 2.1, each with its own checks and its sign-off run. Release 1.2's run fails on its
+# releases 2.0, 2.1 and 2.2, each with its own checks and its sign-off run. Release 1.2's run fails on its
 # open tool row, so it comes last.
-signoff: finish eco metal g1250-finish lp-finish views
+signoff: finish eco metal g1250-finish lp-finish fix-finish views
 	$(MAKE) check-release-layouts
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
@@ -187,6 +187,8 @@ signoff: finish eco metal g1250-finish lp-finish views
 	signoff run signoff/bsc_1250.toml --out $(BUILD)/signoff/bsc_1250 $(SIGNOFF_ARGS)
 	$(MAKE) lp-own-checks lp-check-views lp-check-sdc lp-check-abstract lp-check-abstract-equal
 	signoff run signoff/bsc_1250_lp.toml --out $(BUILD)/signoff/bsc_1250_lp $(SIGNOFF_ARGS)
+	$(MAKE) fix-own-checks fix-check-views fix-check-sdc fix-check-abstract fix-check-abstract-equal
+	signoff run signoff/bsc_1250_fix.toml --out $(BUILD)/signoff/bsc_1250_fix $(SIGNOFF_ARGS)
 	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
 	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
 
@@ -256,10 +258,12 @@ check-abstract:
 # project's SDC of that mode on the same netlist. SDC_HANDOFF_DIR can point at a damaged copy.
 SDC_HANDOFF_DIR ?= $(CHECK_VIEWS_DIR)
 PROJECT_SDC_PREFIX ?= constraints/bsc_
+PROJECT_SHIFT_SDC ?= $(PROJECT_SDC_PREFIX)shift.sdc
 check-sdc:
 	mkdir -p $(CHECKS_DIR)/sdc
 	for mode in func shift; do for which in project handoff; do \
-		if [ $$which = project ]; then sdc=$(PROJECT_SDC_PREFIX)$$mode.sdc; else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
+		if [ $$which = project ]; then sdc=$(PROJECT_SDC_PREFIX)$$mode.sdc; \
+			[ $$mode = func ] || sdc=$(PROJECT_SHIFT_SDC); else sdc=$(SDC_HANDOFF_DIR)/bsc_$$mode.sdc; fi; \
 		NETLIST=$(CHECK_VIEWS_DIR)/bsc.v SPEF=$(CHECK_VIEWS_DIR)/bsc_slow.spef SDC=$$sdc CORNER=slow MODE=$$mode \
 		openroad -exit -no_init -no_splash -threads $(THREADS) checks/sdc_readback.tcl \
 		> $(CHECKS_DIR)/sdc/$${mode}_$$which.log 2>&1 \
@@ -270,7 +274,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci lp-ci
+ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci lp-ci fix-ci
 
 FORCE:
 
@@ -291,3 +295,6 @@ include flow/g1250.mk
 
 # RELEASE 2.1
 include flow/g1250lp.mk
+
+# RELEASE 2.2
+include flow/g1250fix.mk

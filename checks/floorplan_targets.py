@@ -425,7 +425,14 @@ def main():
     parser.add_argument("--async-ports", nargs="*", default=["rst_n", "cfg_rst_n"])
     parser.add_argument("--exempt", action="append", default=[], metavar="PATTERN",
                         help="instances on no chain and no clock, held out of the chain rules")
+    parser.add_argument("--synchronizer", action="append", default=[], metavar="PATTERN=PORT",
+                        help="one more reset synchronizer, off the chains like the two above")
     args = parser.parse_args()
+    for entry in args.synchronizer:
+        pattern, _, port = entry.partition("=")
+        if not pattern or not port:
+            raise SystemExit(f"error: --synchronizer {entry} is not PATTERN=PORT")
+        UNSCANNED.append((pattern, port, SYNCHRONIZER))
 
     masters, sites = deflib.read_lefs(args.lef_dir)
     design = deflib.read_def(args.def_file)

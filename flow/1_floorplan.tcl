@@ -202,6 +202,50 @@ foreach inst [$block getInsts] {
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 puts "scan: $swapped flops swapped, $plain plain flops left"
 
+# With config_scan_on_test_enable set, the cfg_clk flops take the test enable (scan_mode and scan_en,
+# the net that the clock gates take) on SE, so that in operation no clk input reaches them.
+if {[info exists config_scan_on_test_enable] && $config_scan_on_test_enable} {
+    set test_enable ""
+    foreach net [$block getNets] {
+        set inputs {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match AND2* [[$driver getMaster] getName]]} continue
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        if {[lsort $inputs] eq {scan_en scan_mode}} {
+            lappend test_enable $net
+        }
+    }
+    if {[llength $test_enable] != 1} {
+        error "[llength $test_enable] nets are the AND of scan_en and scan_mode, not one"
+    }
+    # The timer names instances without the escapes of the database.
+    set config_flops [dict create]
+    foreach cell [all_registers -clock [get_clocks cfg_clk] -cells] {
+        dict set config_flops [get_full_name $cell] 1
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $config_flops [string map {\\ {}} [$inst getName]]]} continue
+        if {[$inst findITerm SE] eq "NULL"} continue
+        [$inst findITerm SE] disconnect
+        [$inst findITerm SE] connect [lindex $test_enable 0]
+        incr moved
+    }
+    if {!$moved} {
+        error "no cfg_clk scan flop found for the test enable"
+    }
+    puts "scan: $moved cfg_clk flops take SE from [[lindex $test_enable 0] getName]"
+}
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

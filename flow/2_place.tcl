@@ -9,6 +9,32 @@ set_parasitics
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT REGION
+# With port_region set ({x0 y0 x1 y1} in um), the registers that port_region_cells names are kept
+# inside that box, and the logic between them and their pins follows.
+set block [ord::get_db_block]
+if {[info exists port_region]} {
+    set unit [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block port_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $port_region {expr {round($value * $unit)}}]
+    set group [odb::dbGroup_create $region port_region]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $port_region_cells {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} {
+        error "port_region_cells match no cell"
+    }
+    puts "placement: $members cells kept in the port region $port_region"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
