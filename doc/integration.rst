@@ -57,7 +57,8 @@ Clocks and resets
 Both resets can be asserted asynchronously and are released through
 synchronizers inside the block, so the chip needs no reset synchronizer of
 its own for them. The flip-flops take the reset synchronously, so each clock
-must run while its reset is asserted. ``scan_mode`` and ``scan_en`` must be
+must run while its reset is asserted. At power-up both resets must be
+asserted. ``scan_mode`` and ``scan_en`` must be
 low in functional operation.
 
 The SRAM clocks are taken from ``clk`` inside the block. The chip delivers
@@ -89,14 +90,19 @@ place, and should read a written register back where this matters.
 Register port
 -------------
 
-The handshake is given in the interface document (Register port). Its
-latency depends on the phase of the two clocks and on waits for the weight
-bank, so the master must wait for ``reg_ack`` rather than count cycles. The
-request inputs and the ``reg_ack`` and ``reg_rdata`` outputs are timed to
-the 2.0 ns budgets below. A request that is raised during a core reset is
-held and completes after the reset ends. After ``cfg_rst_n`` rises, the first
-acknowledge comes at the seventh ``cfg_clk`` edge at the earliest, for a
-request raised by the third edge (interface document, Reset release).
+The handshake is given in the interface document (Register port). A weight
+access can wait for the weight bank, so the master must wait for ``reg_ack``
+rather than count cycles. The request inputs and the ``reg_ack`` and
+``reg_rdata`` outputs are timed to the 2.0 ns budgets below. After
+``cfg_rst_n`` rises, the first acknowledge comes at the seventh ``cfg_clk``
+edge at the earliest, for a request raised by the third edge (interface
+document, Reset release).
+
+From release 2.2 a core reset does not cut an access short. An access that
+the core has not yet performed is held until the reset ends, and a write
+that it performed before the reset is performed again after it, so a write
+acknowledged around a core reset is in place afterwards (specification,
+Resets). Its ``reg_ack`` can come while ``rst_n`` is still low.
 
 Port budgets
 ------------
@@ -588,3 +594,32 @@ pin.
   timing; take the views of run 64.
 
 The state of sign-off and the measured results are given in the README.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with three mends of the function, a drop-in in
+the same slots: ``clk`` at 800 ps, the port budgets, the abstract, the M7
+straps and the 66 spare clusters are release 2.1's, and ``make
+fix-check-abstract-equal`` finds the abstract equal to release 2.1's pin by
+pin.
+
+- What the ports show changes in three places (release notes, Version 2.2).
+  The first mapped slot after a slot of unmapped sections is no longer
+  lost, ``CNT_SAT`` no longer counts a sum that rounds back to -32768, and
+  a register write acknowledged around a core reset is in place afterwards.
+  Software that wrote the configuration again after every core reset keeps
+  working unchanged.
+- Both resets must be asserted at power-up. The block takes ``cfg_rst_n``
+  into ``clk`` through a synchronizer of its own, which clears the repeat of
+  a write across a core reset, and in shift that path bypasses the
+  synchronizer. The chip's shift constraints must bound it as
+  ``constraints/bsc_1250_fix_shift.sdc`` does.
+- The flip-flops of chain 15 take ``scan_mode`` and ``scan_en`` together on
+  their scan enable, so in operation ``scan_en`` reaches no ``cfg_clk``
+  flip-flop. The earlier timing models read that path against the
+  ``cfg_clk`` insertion delay, which the bound between the clocks does not
+  allow. With ``scan_en`` held low in operation it did not matter there.
+- The timing models, the netlist, the GDS, the SPEF, the power reports and
+  the chain list are new, and the chip must time, simulate and merge the
+  block again.

@@ -181,7 +181,8 @@ Streams
 Both west streams and the egress port use valid/ready. A word moves in a
 cycle where valid and ready are both high. The source must hold the word
 stable while valid is high and ready is low, and may not drop valid before
-the transfer.
+the transfer. The two west streams are independent, so a section's samples
+may be offered before its descriptor is taken.
 
 Section descriptor
 ~~~~~~~~~~~~~~~~~~
@@ -233,7 +234,12 @@ lowest stream index. A stream that stops short of PRB 272 in a symbol should
 end the symbol with a PRB count 0 section. If it does not, its PRBs are drained
 by force when the window needs their slots, and each is counted as an
 overrun. No sample is lost in that case, because the stream sends nothing more
-for those PRBs.
+for those PRBs. Traffic that keeps every rule above can also force drains:
+when a stream's first section of a symbol starts 40 PRBs or more above a PRB
+of another stream that the lane still holds, that PRB is forced out and
+counted once for each lane and symbol, with every word right (for example,
+on one lane, stream 0 sending PRBs 0 to 19 and stream 1 PRBs 40 to 59, both
+ending the symbol).
 
 Egress word
 ~~~~~~~~~~~
@@ -276,8 +282,9 @@ Latency
 A PRB drains once it is complete. The latency is counted from the ``clk``
 edge at which the sample that completes the PRB transfers on the west port.
 With ``egr_ready`` held high, no word ahead of the PRB in egress, and no
-further sample pair for that lane in the meantime, the PRB's first word is
-presented (``egr_valid`` high) exactly 14 ``clk`` edges later. This holds
+further sample pair for that lane in the meantime, ``egr_valid`` is high
+with the PRB's first word at the 14th rising edge after it, so the word can
+transfer at that edge. This holds
 whether the completing sample is the PRB's own last sample or a sample of
 another stream that passes the PRB. Drain reads take only the bank cycles
 that ingress leaves free, so samples for the same lane in the meantime make
@@ -292,9 +299,11 @@ For a read, ``reg_rdata`` is valid in that cycle. The master drops ``reg_req``
 in the cycle after ``reg_ack``, or keeps it high to issue the next access.
 The block captures the request, passes it to the core through a two-flop
 synchronizer, performs it on ``clk``, and returns an acknowledge through a
-second synchronizer. An access takes about 3 ``cfg_clk`` cycles plus 3
-``clk`` cycles, longer when it waits for the weight bank. A new request is
-taken only after the acknowledge of the previous one has returned low.
+second synchronizer. An access other than a weight access is acknowledged at
+the fourth ``cfg_clk`` edge after the one that takes it. A weight access can
+wait for the bank. A new request is taken only after the acknowledge of the
+previous one has returned low. An access in progress at a core reset is held
+or repeated as the specification gives under Resets.
 
 Register map
 ~~~~~~~~~~~~
@@ -318,7 +327,7 @@ of a pending register return the pending copy.
    * - 0x0001
      - ``STATUS``
      - RO, W1C
-     - [0] swap armed (RO), [1] write rejected while armed (sticky, write 1
+     - [0] commit armed (RO), [1] write rejected while armed (sticky, write 1
        to clear), [2] active weight page (RO)
    * - 0x0002
      - ``COMMIT``
@@ -371,7 +380,9 @@ of a pending register return the pending copy.
 The map entry index is the stream number. After a core reset every register
 and every pending and active setting is 0, page 0 is active and page 1 is the
 loading page. Weight words are not cleared by reset. A lane whose index is
-``LANES`` or more reads 0 and ignores writes.
+``LANES`` or more reads 0, ignores writes and never sets ``STATUS[1]``. A write
+to ``CNT_UNMAPPED``, ``CNT_MALFORMED``, ``CNT_LATE`` or ``CNT_OVERRUN`` clears
+it, and a clear wins over an event of the same ``clk`` cycle.
 
 ``CNT_SAT`` was added in release 1.1, and release 1.0 reads 0 at these
 addresses. From release 1.2 a read returns the count and, in the same ``clk``

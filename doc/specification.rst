@@ -31,7 +31,9 @@ The lowest matching entry index is the section's stream. A section that
 matches no entry is unmapped. It is dropped with its samples and counted in
 ``CNT_UNMAPPED``. A malformed section (start PRB plus PRB count over 273) that
 is mapped is dropped with its samples and counted in ``CNT_MALFORMED``.
-Dropped sections change no other state.
+Dropped sections change no other state, except that a malformed section found
+in a map opens a slot as any other does, and that an unmapped one can end a
+slot (Slot boundary).
 
 Before matching, a descriptor is looked up in the active map and, while a
 commit is armed, also in the pending map. A descriptor found in neither is
@@ -40,10 +42,14 @@ unmapped and is dropped at once, without being taken as a slot boundary.
 Slot boundary
 ~~~~~~~~~~~~~
 
-A descriptor that is found in either map and whose slot toggle differs from
-the toggle of the last such descriptor opens a new slot. So does the first
-such descriptor after a core reset. At a slot boundary, once every sample
-before the descriptor has passed the window stage:
+A descriptor that is found in either map opens a new slot when its slot
+toggle differs from that of the last descriptor found in a map, or when a
+descriptor found in neither map has carried a different toggle since that
+one. So does the first descriptor found in a map after a core reset. A slot
+in which the source sends only sections that no map holds therefore still
+ends the slot before it. An unmapped descriptor itself ends no symbol and
+applies no commit. At a slot boundary, once every sample before the
+descriptor has passed the window stage:
 
 1. every stream ends its symbol, so every touched PRB of every lane completes
    and drains, and every window slot is free;
@@ -85,6 +91,8 @@ the window stage, or at the descriptor for a count-0 section):
   cleared, so that it has passed no PRB of symbol y;
 - a count-0 section then sets the end flag.
 
+The start takes effect before the window decision on that sample.
+
 The stream's progress is the highest PRB whose twelfth sample has passed. A
 stream also sets its end flag when it passes PRB 272.
 
@@ -105,16 +113,17 @@ slots. PRB p uses slot p mod 40. A slot is free or holds one PRB (symbol and
 PRB number) of its lane. A held PRB is complete when every stream that the
 lane takes has passed it. Complete PRBs drain in ascending (symbol, PRB)
 order, and the slot is free once the PRB's six words have been read. Each
-lane keeps the last PRB that it drained in the current slot. For this rule
-a PRB counts as drained as soon as it is complete, because complete PRBs
-drain in ascending order whatever the egress timing.
+lane keeps the last PRB that it drained since the last slot boundary. For
+this rule a PRB counts as drained as soon as it is complete, because complete
+PRBs drain in ascending order whatever the egress timing.
 
 When the first sample of PRB p of symbol y of stream s reaches the window
 stage, each lane that takes stream s checks slot p mod 40:
 
-- free: if (y, p) is not past the last PRB that the lane drained in this
-  slot, the PRB's samples of this stream are late. Otherwise the slot takes
-  (y, p), and this is the PRB's first contribution;
+- free: if every stream that the lane takes has passed (y, p), or (y, p) is
+  not past the last PRB that the lane drained since that boundary, the PRB's
+  samples of this stream are late. Otherwise the slot takes (y, p), and this
+  is the PRB's first contribution;
 - holds (y, p) and not complete: the sample contributes;
 - holds (y, p) and complete: the PRB's samples of this stream are late;
 - holds an older PRB (lower symbol, or same symbol and lower PRB): if that
@@ -176,11 +185,27 @@ Resets
 A core reset alone (``rst_n`` low) clears the active and pending settings, the
 window, the drain queues, the counters and the status bits, and discards every
 descriptor and sample already accepted. ``ing_smp_ready``, ``ing_sec_ready``
-and ``egr_valid`` fall while the reset is asserted. A register access on the
-configuration side that is in progress, or that starts during the core reset,
-is held and completes after the reset ends. The west source shares the core
-reset and must restart both streams at a section boundary. Weight words are
-not cleared.
+and ``egr_valid`` fall while the reset is asserted. The west source shares the
+core reset and must restart both streams at a section boundary. Weight words
+are not cleared.
+
+A core reset does not cut a register access short. No access starts in the
+core while the reset is asserted, so a request that the core has not yet
+performed, or that is raised during the reset, is held and performed after
+the reset ends. An access that the core performed before the reset keeps its
+acknowledge, which can reach ``reg_ack`` while ``rst_n`` is still low:
+
+- a read returns the value that it read before the reset;
+- a write to a register other than a weight word is performed once more in
+  the first ``clk`` cycle after the reset ends, as if it had been written
+  then, so its value or its commit is in place once the reset has ended. A
+  weight word keeps its value through the reset.
+
+Seen at the ports, a write whose ``reg_ack`` rises after ``rst_n`` falls is
+in place after the reset, and one whose ``reg_ack`` rises two ``clk`` cycles
+or more before ``rst_n`` falls is cleared by the reset like any other
+setting. In between either can happen. A configuration reset asserted before
+the core reset ends cancels the repeat.
 
 A configuration reset alone (``cfg_rst_n`` low) clears the request,
 acknowledge and read-data flip-flops of the ``cfg_clk`` side and forces
@@ -331,7 +356,8 @@ Ingress stalls on all lanes together in three cases:
 - I3 waits for a window slot that an older PRB still holds (Function, Lanes
   and the window).
 - I1 holds the descriptor of a new slot until the old symbol has drained and
-  an armed commit has applied. This costs one bubble per slot boundary.
+  an armed commit has applied. Beyond that wait, a slot boundary costs 8
+  cycles without a sample (11 after an idle period).
 
 Egress
 ~~~~~~
@@ -373,14 +399,20 @@ port's request, acknowledge and read-data flip-flops.
 Only the register handshake crosses. The request level passes into ``clk``
 through a two-flop ``bsc_sync``, and the acknowledge level returns through a
 second one. Address and write data stay in ``cfg_clk`` flip-flops that are
-stable while the request level is high, and read data in ``clk`` flip-flops
-that are stable while the acknowledge level is high. After a configuration
-reset a new request starts only once the synchronized acknowledge is low, so
-a stale acknowledge cannot complete it.
+stable from the request until the acknowledge has returned low. Read data
+stays in ``clk`` flip-flops that are loaded only when the core starts an
+access, before it raises the acknowledge level, so they are stable while the
+acknowledge level is high. The acknowledge level, once raised, stays high
+until the core has seen the request fall, also through a core reset. After a
+configuration reset a new request starts only once the synchronized
+acknowledge is low, so a stale acknowledge cannot complete it.
 
 What each reset alone does is given under Resets in the Function section.
 Each reset is asserted asynchronously and released through a
-``bsc_reset_sync`` of its own domain. The flip-flops behind it use a
+``bsc_reset_sync`` of its own domain. The configuration reset has a second
+one on ``clk``, whose output clears the repeat of a write across a core reset.
+At power-up both resets must be asserted, because nothing else sets that
+repeat flag and the ``cfg_clk`` side of the handshake. The flip-flops behind it use a
 synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
 reset, and datapath registers have no reset. In ``scan_mode`` the port reset
 bypasses the synchronizer so that the tester controls it.
@@ -483,7 +515,9 @@ chain ends after stitching.
 With ``scan_mode`` high, the reset synchronizers are bypassed and ``scan_en``
 drives the test enable of every clock gate, so every flip-flop shifts. The
 SRAM chip enables are held low while ``scan_en`` is high, so shifting does not
-read or write a macro.
+read or write a macro. From release 2.2 the flip-flops of chain 15 take that
+test enable (``scan_mode`` and ``scan_en``) on their scan enable, so in
+operation ``scan_en``, a ``clk`` input, reaches no ``cfg_clk`` flip-flop.
 
 Floorplan
 ---------
@@ -555,6 +589,19 @@ conservation part of the ``errors`` run then never reads ``CNT_SAT`` in a
 cycle with a saturation event, and fails. Runs at 800 ps therefore set
 ``+cfg_period_ns=4.013``, which moves the phase by 13 ps each ``cfg_clk``
 cycle, through a whole core period in about 62 cycles.
+
+Release 2.2's bench adds three parts to existing runs, because sign-off takes
+at most 12 runs. The ``errors`` run goes on with the case ``slot_gap`` (slots
+of unmapped sections between mapped ones, with and without an armed commit),
+the ``config`` run with ``sat_edge`` (sums at both ends of the range, ties
+and near ties, at shifts 1, 2, 5 and 10, with every ``CNT_SAT`` read), and the
+``cfg_reset`` run with ``reg_reset``, which asserts the core reset 4 to 16 ns
+after the edge that takes a ``MAP[0]`` write, a ``COMMIT`` or a read, for 4
+or 40 cycles, and holds each outcome to the rule under Resets. Each part can
+also be run alone by its name. ``tests/regs/reg_reset_tb.sv`` probes the RTL
+of the register block through 392 reads with a core reset behind each
+acknowledge, and checks that ``core_rdata`` holds from the acknowledge to the
+capture and that the acknowledge is not withdrawn (``make reg-reset-test``).
 
 A directed testbench of the egress alone, ``tests/egress/egress_tb.sv``,
 holds ``bsc_egress`` of releases 1.2 and 2.0 to the port rules with a
@@ -784,6 +831,23 @@ Its flow settings are a file of their own (``flow/settings_1250_lp.tcl``)
 read after the grade's. The scan chains are ordered by clock gate, because
 in shift every gate is open and a link from one gate's registers to
 another's takes the skew between their branches as hold.
+
+Functional mends
+~~~~~~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with three mends of the function, laid out again
+from synthesis with release 2.1's flow, clock, limits and abstract: the slot
+boundary after a slot of unmapped sections (Slot boundary), the saturation
+count of a sum that rounding brings back to -32768 (Drain), and the register
+handshake across a core reset (Resets). The RTL, model and bench changes are
+patches in ``eco/g1250fix/``, applied after those of release 2.1. The
+handshake's clock-side copy of the configuration reset adds a path from
+``cfg_rst_n`` into ``clk``, which in shift mode bypasses its synchronizer, so
+the grade's shift constraints gain one bound for it
+(``constraints/bsc_1250_fix_shift.sdc``). The flow reads one more settings
+file (``flow/settings_1250_fix.tcl``), which gives chain 15 the test enable
+(Scan) and keeps the egress flip-flops in a strip beside the east pins during
+placement, where the new netlist had drawn them 60 to 100 um west.
 
 RTL freeze
 ----------
