@@ -665,3 +665,99 @@ findings (H1 to H5), and a reading of release 2.0 as it landed has five more
        with each input timed on its own.
      - Runs 58 and 59, and the view checks of every layout with no listed
        egress difference (run 63)
+
+Release 2.2 review
+------------------
+
+Three defects of the function that every release builds from were found by
+working cases through the interface and the specification (L1 to L3), and
+the plan of their mends and its layout have five findings (L4 to L8). Each has the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Slot A (toggle 1) maps streams 0 and 1, slot B (toggle 0) sends only
+       sections that no map holds, slot C (toggle 1) maps streams 0 and 1
+       again. Slot C's toggle equals that of the last mapped descriptor, so
+       no slot opens and its 240 samples are dropped as late.
+     - high
+     - The section decode remembers that a dropped descriptor carried
+       another toggle, and the next descriptor found in a map opens a slot.
+       The slot rule of the specification and the model change with it.
+     - The ``errors`` run (its ``slot_gap`` part) and the model's tests;
+       fails on release 2.1's RTL (run 65)
+   * - L2
+     - With ``LANE_SHIFT`` 1, an I sum of -65537 rounds to -32768, which is
+       in range, but ``CNT_SAT`` counts it. Every sum whose shifted value
+       lies in [-32768.5, -32768) is counted, for any shift from 1 up.
+     - medium
+     - The drain counts the low edge on the rounded value. The output data
+       were right before and are unchanged.
+     - The ``config`` run (its ``sat_edge`` part, both edges at shifts 1,
+       2, 5 and 10); fails on release 2.1's RTL (run 65)
+   * - L3
+     - A ``MAP[0]`` write in flight when ``rst_n`` falls is acknowledged,
+       often while the reset is still asserted, but the reset has cleared
+       it. During the reset ``core_rdata`` reloads every cycle and can
+       change just before the configuration side captures it.
+     - high
+     - The core starts no access during a core reset, keeps a raised
+       acknowledge until the request falls, and performs a non-weight
+       write that the reset undid once more in the first cycle after it.
+     - The ``cfg_reset`` run (1,446 reset trials), ``make reg-reset-test``
+       (392 reads, ``core_rdata`` held from acknowledge to capture) and its
+       planted fault ``fix_reg_ack_cut``; both fail on release 2.1's RTL
+       (run 65)
+   * - L4
+     - The repeat flag of L3 must survive a core reset, so no state of the
+       core reset alone can clear it, and at power-up a flag set at random
+       would repeat a write of random held data.
+     - high
+     - A second synchronizer of ``cfg_rst_n`` on ``clk`` clears the flag.
+       Both resets must be asserted at power-up (integration notes).
+     - The four-state run from X (``make fix-fourstate``) and sign-off's
+       crossing check (run 66)
+   * - L5
+     - In shift, ``cfg_rst_n`` passes the new synchronizer into ``clk`` with
+       the 3,000 ps input delay of a ``cfg_clk`` input against the 800 ps
+       bound between the clocks.
+     - medium
+     - Release 2.2's shift constraints bound that path by one test clock
+       period, as the tester holds the input through shift.
+     - Sign-off's ``shift`` timing and exception checks (run 66)
+   * - L6
+     - Sign-off takes at most 12 bench runs, and the bench has 12, so three
+       new runs cannot be added.
+     - medium
+     - The new tests are parts of the ``errors``, ``config`` and
+       ``cfg_reset`` runs and can also be run alone by name.
+     - ``make fix-unmended-fails`` (each of the three runs fails on release
+       2.1's RTL)
+   * - L7
+     - The new netlist placed the egress registers 60 to 100 um west of the
+       east pins, and sign-off's setup missed by 8.4 ps at ``egr_ready``.
+     - high
+     - The egress registers are kept in a strip beside the east pins
+       during placement (``flow/settings_1250_fix.tcl``).
+     - Run 66 (setup +6.0 ps in sign-off)
+   * - L8
+     - The timing model reads the setup of ``scan_en`` into the ``cfg_clk``
+       flip-flops of chain 15 against the insertion delay of ``cfg_clk``,
+       which the bound between the clocks does not allow. On the first
+       routed layout of release 2.2 that path was the worst of ``scan_en``:
+       82.4 ps flat against 109.7 ps on the model, 27.3 ps optimistic.
+       Release 2.1's model reads the same arc at 205.8 ps, hidden behind a
+       ``clk`` path of ``scan_en`` that is as bad as the crossing.
+     - medium
+     - Chain 15 takes the test enable (``scan_mode`` and ``scan_en``) on its
+       scan enable, so in operation no ``clk`` input reaches a ``cfg_clk``
+       flip-flop.
+     - ``make fix-check-views`` (within 1.8 ps, run 66)

@@ -1,14 +1,78 @@
 Release notes
 =============
 
-Version 2.1
+Version 2.2
 -----------
+
+Release 2.2 of ``bsc`` is release 2.1 with three defects of the function
+mended, laid out again from synthesis with release 2.1's flow, clock,
+limits and abstract (``eco/g1250fix/``, ``flow/settings_1250_fix.tcl``).
+Level ``bsc_1250_fix`` signs it off with the grade's locked limits. Its whole
+sign-off with ``--record`` gave SIGNOFF PASS with nothing open, and its own
+checks pass (run 66). It has not yet had a clean ``make signoff`` of all the
+layouts.
+
+What the ports show differently from release 2.1:
+
+- The first descriptor found in a map after a slot in which every section
+  was unmapped opens a slot whatever its toggle, so that slot's samples
+  drain. Before, they were dropped as late when its toggle equalled that of
+  the last mapped slot (``CNT_LATE``), and an armed commit waited for the
+  slot after.
+- ``CNT_SAT`` counts a sample only when its rounded value lies outside the
+  16-bit range. Before, a sum that rounds from -32768.5 to -32768 was
+  counted too. The output data are unchanged.
+- A register access in flight at a core reset is held or repeated, so a
+  write acknowledged around the reset is in place after it, and read data
+  stay whole from the acknowledge to the capture (specification, Resets).
+  ``reg_ack`` can rise while ``rst_n`` is still low. Both resets must be
+  asserted at power-up.
+
+What changes for the chip:
+
+- The abstract is release 2.1's pin by pin (``make
+  fix-check-abstract-equal``), within release 1.0's frozen ports, pins, pin
+  order and outline.
+- The timing models, netlist, GDS, SPEF, power reports and chain list are
+  new. The shift constraints add one bound, for ``cfg_rst_n`` into ``clk``
+  (``constraints/bsc_1250_fix_shift.sdc``).
+- Chain 15 takes ``scan_mode`` and ``scan_en`` together on its scan enable.
+
+Corrections to earlier views:
+
+- The timing models of the earlier releases read the setup of ``scan_en``
+  into the ``cfg_clk`` flip-flops of chain 15 against the ``cfg_clk``
+  insertion delay, which the bound between the clocks does not allow (release
+  2.1's model: 205.8 ps on that path, against about 61 ps flat). Their view
+  checks did not show it, because a ``clk`` path of ``scan_en`` was as bad.
+  ``scan_en`` is held low in operation, so no chip timing that holds it
+  there is affected.
+
+Open items:
+
+- Sign-off's mutant 96 (the condition that sets the section decode's
+  ``toggle_missed`` held at 1) survives. By reading it changes no slot
+  boundary, and ``make fix-prove-mutant96`` left the proof undecided.
+- A configuration reset asserted during a core reset cancels the repeat of a
+  write, as the specification states, but no test covers it.
+- The full-load power and cell targets of release 2.1 are still missed.
+
 
 Release 2.1 of ``bsc`` is release 2.0 built again for power and area: the
 same function at 800 ps, the same abstract, M7 straps, spare clusters and 16
 scan chains, from synthesis of release 2.0's sources with its constraints
 unchanged and one more flow settings file (``flow/settings_1250_lp.tcl``).
 Level ``bsc_1250_lp`` signs it off with the grade's locked limits.
+
+This release has known defects, mended in release 2.2 (Version 2.2):
+
+- A slot in which the source sends only sections that no map holds hides the
+  next slot boundary, so the whole next slot is dropped as late.
+- ``CNT_SAT`` counts a sample whose shifted sum rounds from -32768.5 to
+  -32768, which is in range, as saturated (the output data are right).
+- A register write in progress at a core reset can be acknowledged although
+  the reset has cleared it, and a read in progress can return read data that
+  changed while it was captured.
 
 Release 2.1 is commit 6228353, and it is signed off: one ``make signoff``
 with the release bars from a clean checkout of the commit gave SIGNOFF PASS
@@ -106,6 +170,16 @@ synthesis of release 1.2's patched sources, with the grade's own
 constraints and flow settings and one RTL patch, and level ``bsc_1250``
 signs it off with the grade's locked limits.
 
+This release has known defects, mended in release 2.2 (Version 2.2):
+
+- A slot in which the source sends only sections that no map holds hides the
+  next slot boundary, so the whole next slot is dropped as late.
+- ``CNT_SAT`` counts a sample whose shifted sum rounds from -32768.5 to
+  -32768, which is in range, as saturated (the output data are right).
+- A register write in progress at a core reset can be acknowledged although
+  the reset has cleared it, and a read in progress can return read data that
+  changed while it was captured.
+
 Release 2.0 is commit f1a69a6, and it is signed off: one ``make signoff``
 with the release bars from a clean checkout of the commit gave SIGNOFF PASS
 on ``bsc_1250`` with nothing open, and rebuilt and signed off releases 1.0,
@@ -179,6 +253,16 @@ metal-only ECO on the routed layout of release 1.1 from the spare cells that
 release 1.1 placed (``make metal``, ``runs/51-metal-eco.rst``), and it moves
 the core reset's new loads of release 1.1 off the bypass net that
 ``egr_valid``, ``ing_smp_ready`` and ``ing_sec_ready`` read.
+
+This release has known defects, mended in release 2.2 (Version 2.2):
+
+- A slot in which the source sends only sections that no map holds hides the
+  next slot boundary, so the whole next slot is dropped as late.
+- ``CNT_SAT`` counts a sample whose shifted sum rounds from -32768.5 to
+  -32768, which is in range, as saturated (the output data are right).
+- A register write in progress at a core reset can be acknowledged although
+  the reset has cleared it, and a read in progress can return read data that
+  changed while it was captured.
 
 The RTL and scripts of releases 1.0 and 1.1 are unchanged. The RTL, model
 and bench change of release 1.2 is a second set of patches in
@@ -272,6 +356,16 @@ release 1.0, the way a late change to a handed-off block is made: the
 outline, the pins, the SRAMs and every base cell that the patch kept stand
 where release 1.0 put them. The same ECO placed spare cells for later fixes
 in metal alone, and the release carries the corrected timing models.
+
+This release has known defects, mended in release 2.2 (Version 2.2):
+
+- A slot in which the source sends only sections that no map holds hides the
+  next slot boundary, so the whole next slot is dropped as late.
+- ``CNT_SAT`` counts a sample whose shifted sum rounds from -32768.5 to
+  -32768, which is in range, as saturated (the output data are right).
+- A register write in progress at a core reset can be acknowledged although
+  the reset has cleared it, and a read in progress can return read data that
+  changed while it was captured.
 
 The frozen RTL and the scripts that build release 1.0 are unchanged, and
 ``make`` still rebuilds its layout. The RTL, model and bench change is a set
@@ -391,6 +485,14 @@ Release 1.0 of ``bsc`` is commit a5ec826. It is the uplink beamspace combiner
 with four beam lanes, hardened as one flat ASAP7 macro of 207.36 x 140.40 um
 that the chip places four times. The RTL has been frozen since commit ca2ec65,
 and the outline and pins since the same commit.
+
+This release has known defects, mended in release 2.2 (Version 2.2):
+
+- A slot in which the source sends only sections that no map holds hides the
+  next slot boundary, so the whole next slot is dropped as late.
+- A register write in progress at a core reset can be acknowledged although
+  the reset has cleared it, and a read in progress can return read data that
+  changed while it was captured.
 
 One ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
 commit, with an empty build folder, rebuilt the layout, the views and the own

@@ -399,3 +399,22 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0
      - 0 (router), 0 non-stock markers in the drawn windows
      - 8,710 (sign-off's cell area)
+   * - ``65-mends-tests``
+     - The three mends' bench parts and the handshake's unit testbench on
+       releases 2.1 and 2.2's RTL: each fails on 2.1 and passes on 2.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``66-release-2.2-signoff``
+     - Release 2.2 through routing in four trials (egress strip, chain 15 on
+       the test enable), own checks, views, whole sign-off with --record:
+       SIGNOFF PASS
+     - +6.0
+     - 0
+     - +8.8
+     - 0 edges short of tracks (420 tracks over on 417 edges)
+     - 0 (router), 0 non-stock markers in the drawn windows
+     - 8,665 (sign-off's cell area)

@@ -35,6 +35,24 @@ bsc_1250,setup_slack_ns,0.008499
 bsc_1250,synth_cells,52299
 bsc_1250,timed_endpoints,48718
 bsc_1250,wire_length_um,454912
+bsc_1250_fix,bench_cycles,62847
+bsc_1250_fix,bench_ingress_rate_pct,94.2
+bsc_1250_fix,bench_offered_pct,58.63
+bsc_1250_fix,bench_window_end_ns,49154
+bsc_1250_fix,bench_window_start_ns,12881.2
+bsc_1250_fix,cell_area_um2,8665.21
+bsc_1250_fix,core_area_um2,27629.7
+bsc_1250_fix,die_area_um2,29113.3
+bsc_1250_fix,excepted_endpoints,2364
+bsc_1250_fix,exceptions,16
+bsc_1250_fix,hold_slack_ns,0.008845
+bsc_1250_fix,max_delays_ns,14.8
+bsc_1250_fix,period_ns,0.8
+bsc_1250_fix,power_mw,47.1163
+bsc_1250_fix,setup_slack_ns,0.006011
+bsc_1250_fix,synth_cells,51972
+bsc_1250_fix,timed_endpoints,48737
+bsc_1250_fix,wire_length_um,489479
 bsc_1250_lp,bench_cycles,62847
 bsc_1250_lp,bench_ingress_rate_pct,94.2
 bsc_1250_lp,bench_offered_pct,58.63
