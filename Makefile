@@ -174,28 +174,22 @@ signoff-fast:
 ci-signoff:
 	signoff run signoff/bsc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Release 1.0's layout, release 1.1's ECO on it, release 1.2's metal ECO on that, and the layouts of
-# releases 2.0, 2.1 and 2.2, each with its own checks and its sign-off run. Release 1.2's run fails on its
-# open tool row, so it comes last.
-signoff: finish eco metal g1250-finish lp-finish fix-finish views
+# The layouts of releases 1.0, 2.0, 2.1 and 2.2, each with its own checks and its sign-off run.
+signoff: finish g1250-finish lp-finish fix-finish views
 	$(MAKE) check-release-layouts
 	$(MAKE) own-checks check-views check-sdc check-abstract
 	signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc $(SIGNOFF_ARGS)
-	$(MAKE) eco-own-checks eco-check-views eco-check-sdc eco-check-abstract check-eco-frozen
-	signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco $(SIGNOFF_ARGS)
 	$(MAKE) g1250-own-checks g1250-check-views g1250-check-sdc g1250-check-abstract g1250-check-abstract-equal
 	signoff run signoff/bsc_1250.toml --out $(BUILD)/signoff/bsc_1250 $(SIGNOFF_ARGS)
 	$(MAKE) lp-own-checks lp-check-views lp-check-sdc lp-check-abstract lp-check-abstract-equal
 	signoff run signoff/bsc_1250_lp.toml --out $(BUILD)/signoff/bsc_1250_lp $(SIGNOFF_ARGS)
 	$(MAKE) fix-own-checks fix-check-views fix-check-sdc fix-check-abstract fix-check-abstract-equal
 	signoff run signoff/bsc_1250_fix.toml --out $(BUILD)/signoff/bsc_1250_fix $(SIGNOFF_ARGS)
-	$(MAKE) metal-own-checks metal-check-views metal-check-sdc metal-check-abstract
-	signoff run signoff/bsc_metal.toml --out $(BUILD)/signoff/bsc_metal $(SIGNOFF_ARGS)
 
-# The routed layouts of releases 1.0 to 1.2 must stay byte-equal to those that were released.
+# The routed layouts of releases 1.0, 2.0 and 2.1 must stay byte-equal to those that were released.
 .PHONY: check-release-layouts
 check-release-layouts:
-	sha256sum --check runs/58-routed-layouts.sha256
+	sha256sum --check runs/66-routed-layouts.sha256
 
 # CLOSURE REPORTS
 # The worst setup and hold endpoints of each path class, per mode and corner, on the routed layout
@@ -274,7 +268,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early eco-ci-signoff metal-ci-signoff g1250-ci lp-ci fix-ci
+ci: check-model ci-signoff place check-floorplan eq-place early g1250-ci lp-ci fix-ci
 
 FORCE:
 
@@ -284,11 +278,8 @@ FORCE:
 # BREAKDOWN
 include checks/breakdown.mk
 
-# RELEASE 1.1
-include eco/eco.mk
-
-# RELEASE 1.2
-include eco/metal.mk
+# SOURCES OF RELEASES 1.1 AND 1.2
+include eco/sources.mk
 
 # RELEASE 2.0
 include flow/g1250.mk

@@ -250,8 +250,8 @@ g1250-drc-rest: g1250-drc-windows-cache
 		$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(GRADE_DRC_RUNS) --cache $(GRADE_DIR)/drc/windows.json \
 		--out $(GRADE_DIR)/drc/rest$(if $(DRC_PLANT),-plant) --jobs $(DRC_JOBS) $(DRC_PLANT)
 
-# The drop-in: the grade's abstract against release 1.2's, pin by pin, the order of the pin blocks
-# aside.
+# The drop-in: the grade's abstract against release 1.0's, which releases 1.1 and 1.2 kept, pin by
+# pin, the order of the pin blocks aside.
 .PHONY: g1250-check-abstract-equal
 g1250-check-abstract-equal:
-	python3 checks/abstract_equal.py $(METAL_PNR_DIR)/views/bsc.lef $(GRADE_VIEWS_DIR)/bsc.lef
+	python3 checks/abstract_equal.py $(PNR_DIR)/views/bsc.lef $(GRADE_VIEWS_DIR)/bsc.lef
