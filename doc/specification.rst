@@ -847,7 +847,7 @@ the grade's shift constraints gain one bound for it
 (``constraints/bsc_1250_fix_shift.sdc``). The flow reads one more settings
 file (``flow/settings_1250_fix.tcl``), which gives chain 15 the test enable
 (Scan) and keeps the egress flip-flops in a strip beside the east pins during
-placement, where the new netlist had drawn them 60 to 100 um west.
+placement.
 
 RTL freeze
 ----------

@@ -119,12 +119,16 @@ Own checks on the final layout
      - 99.8%, 99.4%; 29 of 30, 20 of 20
      - 99.8%, 99.4%; 29 of 30, 19 of 20
 
-Release 2.1's column is run 63's. The routed layouts of releases 1.0 and 2.1
-were made again with the changed placement and floorplan scripts, whose new
-steps only release 2.2's settings turn on, and are byte-equal to those built
-before the change in this working build (release 1.0's also to
-``runs/58-routed-layouts.sha256``). Releases 1.1, 1.2 and 2.0 were not
-rebuilt.
+Release 2.1's column is run 63's. The routed layouts of releases 1.0, 2.0
+and 2.1 were made again with the changed placement and floorplan scripts,
+whose new steps only release 2.2's settings turn on. Releases 1.0 and 2.0
+are byte-equal to ``runs/58-routed-layouts.sha256``, and release 2.1 to the
+layout built before the change in this working build;
+``runs/66-routed-layouts.sha256`` holds the three. Releases 1.1 and 1.2,
+whose ECOs left the build in this run, were not rebuilt. Release 2.0's
+abstract equals release 1.0's (``make g1250-check-abstract-equal``), and
+sign-off's faults check of ``bsc_1250`` passed 3 of 3 with that
+comparison.
 
 What went unchecked or stays open
 ---------------------------------
