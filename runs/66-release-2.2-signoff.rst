@@ -142,8 +142,10 @@ What went unchecked or stays open
   enable reloads.
 - The rtl check leaves 32 of 29,896 compare points to random cycles, all in
   the multipliers' partial products.
-- Sign-off's default DRC draw covers 63 of the 315 windows (pending row
-  ``fix_drc_windows``).
+- Sign-off's DRC draws (the default and seeds 1 to 4, ``make
+  fix-drc-windows``) reached 176 of the 315 windows, adding 63, 42, 32, 17
+  and 22, all passing with no marker outside the stock rules; the other 139
+  are not checked (pending row ``fix_drc_windows``).
 - Full-load power and the cell count stay above release 2.1's recovery
   targets (14.50 mW, 58,289 cells), and idle power rose from 1.259 to 1.437
   mW, still under release 2.0's 1.583 mW.
