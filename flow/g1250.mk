@@ -127,7 +127,7 @@ GRADE_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(GRADE_VERIF_DIR) \
 .PHONY: g1250-check-straps g1250-cell-models g1250-scan-shift g1250-fourstate g1250-power-ratio
 
 g1250-own-checks: g1250-check-model g1250-check-cells g1250-check-ir-sources g1250-check-floorplan \
-	g1250-check-straps g1250-scan-shift g1250-fourstate g1250-power-ratio egress-test
+	g1250-check-straps g1250-scan-shift g1250-fourstate g1250-power-ratio metal-src egress-test
 
 g1250-check-model: g1250-src
 	rm -rf $(GRADE_CHECKS_DIR)/cases

@@ -117,7 +117,7 @@ LP_SIM = $(MAKE) --no-print-directory VERIF_DIR=$(LP_VERIF_DIR) \
 .PHONY: lp-cell-models lp-scan-shift lp-fourstate lp-power-ratio lp-breakdown
 
 lp-own-checks: g1250-check-model lp-check-cells lp-check-ir-sources lp-check-floorplan lp-check-straps \
-	lp-scan-shift lp-fourstate lp-power-ratio egress-test prove-egress
+	lp-scan-shift lp-fourstate lp-power-ratio metal-src egress-test prove-egress
 
 lp-check-cells:
 	python3 checks/cell_shares.py $(LP_PNR_DIR)/6_final.v --exempt '$(SPARE_CELLS)'
