@@ -9,8 +9,9 @@ mended, laid out again from synthesis with release 2.1's flow, clock,
 limits and abstract (``eco/g1250fix/``, ``flow/settings_1250_fix.tcl``).
 Level ``bsc_1250_fix`` signs it off with the grade's locked limits. Its whole
 sign-off with ``--record`` gave SIGNOFF PASS with nothing open, and its own
-checks pass (run 66). It has not yet had a clean ``make signoff`` of all the
-layouts.
+checks pass (run 66). A clean ``make signoff`` with the release bars, resumed
+once at commit 98ff09c, gave SIGNOFF PASS on releases 1.0, 2.0, 2.1 and 2.2
+with the same figures and layouts (run 67).
 
 What the ports show differently from release 2.1:
 

@@ -418,3 +418,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0 edges short of tracks (420 tracks over on 417 edges)
      - 0 (router), 0 non-stock markers in the drawn windows
      - 8,665 (sign-off's cell area)
+   * - ``67-release-run``
+     - Clean ``make signoff`` of b041028 with the release bars, resumed at
+       98ff09c after the egress testbench missed release 1.2's sources:
+       releases 1.0, 2.0, 2.1 and 2.2 SIGNOFF PASS, layouts byte-equal
+     - +6.0
+     - 0
+     - +8.8
+     - 0 edges short of tracks
+     - 0 (router), 0 non-stock markers in the drawn windows
+     - 8,665 (sign-off's cell area)
