@@ -125,6 +125,42 @@ egress-test:
 		grep -q '^BENCH PASS' $$log || { echo "MISS egress $$unit seed $$seed"; exit 1; }; \
 		echo "$$unit seed $$seed: $$(grep -c '^CASE .* PASS' $$log) cases passed"; done; done
 
+# PENDING SETTINGS ACROSS RESETS
+# tests/regs/settings_reset_tb.sv reads every pending setting at the ports after the power-up reset,
+# after writes, after a core reset alone and after a configuration reset alone. It runs on the RTL
+# of every release and must pass, then on release 1.0's RTL with the reset of one pending setting
+# removed (tests/faults/settings_reset_cut.py), once for each, and must fail there with its own
+# verdict.
+SETTINGS_RESET_DIR = $(BUILD)/regs/settings
+SETTINGS_RESET_TB = tests/regs/settings_reset_tb.sv
+SETTINGS_RESET_COPIES = $(ECO_SRC) $(METAL_SRC) $(GRADE_SRC) $(LP_SRC) $(FIX_SRC)
+SETTINGS_RESET_FAULTS = map_valid map_ru map_beam lane_streams lane_shift lane_beam
+
+# $(call settings_reset_run,FILES,LOG): the testbench on FILES, its log in LOG; true if it passed
+settings_reset_run = { $(call unit_simulate,$(1) $(SETTINGS_RESET_TB),settings_reset_tb,1) > $(2) 2>&1 \
+	&& grep -q '^SETTINGS RESET PASS' $(2); }
+
+.PHONY: settings-reset-test
+settings-reset-test: eco-src metal-src g1250-src lp-src fix-src
+	rm -rf $(SETTINGS_RESET_DIR) && mkdir -p $(SETTINGS_RESET_DIR)
+	$(call settings_reset_run,$(RTL_FILES) $(SIM_MODELS),$(SETTINGS_RESET_DIR)/rtl.log) \
+		|| { grep -E 'FAIL|rror|expected' $(SETTINGS_RESET_DIR)/rtl.log | head -n 8; echo "MISS settings reset on rtl"; exit 1; }
+	@echo "rtl: $$(grep -E '^SETTINGS RESET|settings_reset_reads' $(SETTINGS_RESET_DIR)/rtl.log | tr '\n' ' ')"
+	for copy in $(SETTINGS_RESET_COPIES); do test -s $$copy/files.f || { echo "$$copy/files.f does not exist"; exit 1; }; \
+		log=$(SETTINGS_RESET_DIR)/$$(echo $$copy | tr / _).log; \
+		$(call settings_reset_run,-f $$copy/files.f $$copy/sim/*.sv,$$log) \
+			|| { grep -E 'FAIL|rror|expected' $$log | head -n 8; echo "MISS settings reset on $$copy"; exit 1; }; \
+		echo "$$copy: $$(grep -E '^SETTINGS RESET' $$log)"; done
+	for fault in $(SETTINGS_RESET_FAULTS); do dir=$(SETTINGS_RESET_DIR)/cut_$$fault; \
+		mkdir -p $$dir/rtl && cp $(RTL_FILES) $$dir/rtl/ \
+		&& python3 tests/faults/settings_reset_cut.py $$dir/rtl/bsc_regs.sv $$fault || exit 1; \
+		files=$$(for file in $(RTL_FILES); do echo $$dir/rtl/$$(basename $$file); done); \
+		if $(call settings_reset_run,$$files $(SIM_MODELS),$$dir/run.log); then \
+			echo "MISS settings reset passed with the $$fault reset removed"; exit 1; fi; \
+		grep -q '^SETTINGS RESET FAIL' $$dir/run.log \
+			|| { tail -n 5 $$dir/run.log; echo "MISS settings reset gave no verdict with the $$fault reset removed"; exit 1; }; \
+		echo "$$fault reset removed: $$(sed -n 's/^FIGURE settings_reset_wrong //p' $$dir/run.log) wrong reads, SETTINGS RESET FAIL as expected"; done
+
 # REFERENCE MODEL
 cases:
 	python3 model/gen_cases.py
@@ -161,7 +197,7 @@ ir_sources_match = mkdir -p $(3) \
 check-ir-sources: $(PNR_DIR)/6_final.def
 	$(call ir_sources_match,$<,signoff/bsc.toml,$(BUILD)/checks)
 
-own-checks: check-model check-cells check-ir-sources scan-shift fourstate power-ratio
+own-checks: check-model settings-reset-test check-cells check-ir-sources scan-shift fourstate power-ratio
 	python3 checks/floorplan_targets.py $(PNR_DIR)/6_final.def --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt
 
 # SIGN-OFF
@@ -268,7 +304,7 @@ check-sdc:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement only; routing and the whole sign-off run belong to make signoff.
-ci: check-model ci-signoff place check-floorplan eq-place early g1250-ci lp-ci fix-ci
+ci: check-model settings-reset-test ci-signoff place check-floorplan eq-place early g1250-ci lp-ci fix-ci
 
 FORCE:
 

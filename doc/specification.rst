@@ -603,6 +603,20 @@ of the register block through 392 reads with a core reset behind each
 acknowledge, and checks that ``core_rdata`` holds from the acknowledge to the
 capture and that the acknowledge is not withdrawn (``make reg-reset-test``).
 
+``tests/regs/settings_reset_tb.sv`` holds the pending settings to the
+register map's reset rule at the ports of ``bsc``, through the register port
+alone. It reads all 32 pending settings (``MAP[0]`` to ``MAP[7]``, and
+``LANE_STREAMS``, ``LANE_SHIFT`` and ``LANE_BEAM`` of lanes 0 to 7) and
+``STATUS`` after the power-up reset, where an unknown bit counts as wrong,
+after every writable bit is written to 1, after a core reset alone, after a
+second pattern is written and a configuration reset alone, and after a second
+core reset alone: 198 reads, each expecting 0 after a core reset, the
+written value after a configuration reset, and 0 at a lane of ``LANES`` or
+more. ``make settings-reset-test`` runs it on the RTL of releases 1.0 to 2.2,
+where it must pass, and on release 1.0's RTL with the reset of one pending
+setting replaced by an empty statement, once for each of the six, where it
+must fail.
+
 A directed testbench of the egress alone, ``tests/egress/egress_tb.sv``,
 holds ``bsc_egress`` of releases 1.2 and 2.0 to the port rules with a
 scoreboard of every popped word (``make egress-test``). Its cases are both
