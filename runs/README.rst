@@ -428,3 +428,13 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - 0 edges short of tracks
      - 0 (router), 0 non-stock markers in the drawn windows
      - 8,665 (sign-off's cell area)
+   * - ``68-settings-reset``
+     - The pending settings reset testbench at the ports of ``bsc``: passes
+       on the RTL of releases 1.0 to 2.2, fails on each of six planted
+       faults, the reported fault among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
