@@ -125,16 +125,17 @@ egress-test:
 		grep -q '^BENCH PASS' $$log || { echo "MISS egress $$unit seed $$seed"; exit 1; }; \
 		echo "$$unit seed $$seed: $$(grep -c '^CASE .* PASS' $$log) cases passed"; done; done
 
-# PENDING SETTINGS ACROSS RESETS
+# SETTINGS ACROSS RESETS
 # tests/regs/settings_reset_tb.sv reads every pending setting at the ports after the power-up reset,
-# after writes, after a core reset alone and after a configuration reset alone. It runs on the RTL
-# of every release and must pass, then on release 1.0's RTL with the reset of one pending setting
-# removed (tests/faults/settings_reset_cut.py), once for each, and must fail there with its own
-# verdict.
+# after writes, after a core reset alone and after a configuration reset alone, and counts the
+# unmapped sections after a core reset that follows a commit of each map entry. It runs on the RTL
+# of every release and must pass, then on release 1.0's RTL with the reset of one pending setting,
+# or of the active map's valid bits, removed (tests/faults/settings_reset_cut.py), once for each,
+# and must fail there with its own verdict.
 SETTINGS_RESET_DIR = $(BUILD)/regs/settings
 SETTINGS_RESET_TB = tests/regs/settings_reset_tb.sv
 SETTINGS_RESET_COPIES = $(ECO_SRC) $(METAL_SRC) $(GRADE_SRC) $(LP_SRC) $(FIX_SRC)
-SETTINGS_RESET_FAULTS = map_valid map_ru map_beam lane_streams lane_shift lane_beam
+SETTINGS_RESET_FAULTS = map_valid map_ru map_beam lane_streams lane_shift lane_beam act_map_valid
 
 # $(call settings_reset_run,FILES,LOG): the testbench on FILES, its log in LOG; true if it passed
 settings_reset_run = { $(call unit_simulate,$(1) $(SETTINGS_RESET_TB),settings_reset_tb,1) > $(2) 2>&1 \

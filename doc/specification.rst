@@ -603,19 +603,32 @@ of the register block through 392 reads with a core reset behind each
 acknowledge, and checks that ``core_rdata`` holds from the acknowledge to the
 capture and that the acknowledge is not withdrawn (``make reg-reset-test``).
 
-``tests/regs/settings_reset_tb.sv`` holds the pending settings to the
-register map's reset rule at the ports of ``bsc``, through the register port
-alone. It reads all 32 pending settings (``MAP[0]`` to ``MAP[7]``, and
-``LANE_STREAMS``, ``LANE_SHIFT`` and ``LANE_BEAM`` of lanes 0 to 7) and
-``STATUS`` after the power-up reset, where an unknown bit counts as wrong,
-after every writable bit is written to 1, after a core reset alone, after a
-second pattern is written and a configuration reset alone, and after a second
-core reset alone: 198 reads, each expecting 0 after a core reset, the
-written value after a configuration reset, and 0 at a lane of ``LANES`` or
-more. ``make settings-reset-test`` runs it on the RTL of releases 1.0 to 2.2,
-where it must pass, and on release 1.0's RTL with the reset of one pending
-setting replaced by an empty statement, once for each of the six, where it
-must fail.
+``tests/regs/settings_reset_tb.sv`` holds the settings to the register map's
+reset rule at the ports of ``bsc``. Through the register port alone, it reads
+all 32 pending settings (``MAP[0]`` to ``MAP[7]``, and ``LANE_STREAMS``,
+``LANE_SHIFT`` and ``LANE_BEAM`` of lanes 0 to 7) and ``STATUS`` after the
+power-up reset, where an unknown bit counts as wrong, after every writable bit
+is written to 1, after a core reset alone, after a second pattern is written
+and a configuration reset alone, and after a second core reset alone: 198
+reads, each expecting 0 after a core reset, the written value after a
+configuration reset, and 0 at a lane of ``LANES`` or more. The active settings
+cannot be read, and of them only the map's valid bits can show at the ports:
+an entry left valid by a core reset, with its RU ID and beam ID cleared,
+would take a descriptor of RU ID 0 and beam ID 0 as its stream's section. So
+for each map entry in turn the testbench commits that entry alone as valid,
+with a nonzero RU ID and beam ID, and checks that ``CNT_UNMAPPED`` counts a
+section of RU ID 0 and beam ID 0 but not one of the entry's IDs; after a
+core reset alone it sends sections of RU ID 0 and beam ID 0, of the entry's
+old IDs and of 0 and 0 again, and ``CNT_UNMAPPED`` must read 3 (24 more
+reads, 222 in all). No output can show a missing core reset of the other
+active fields (the map's RU IDs and beam IDs, and each lane's streams, shift
+and beam ID): while every valid bit is clear no descriptor is found and no
+lane is fed, and the first commit's apply loads every active field from its
+pending copy. The active page is ``STATUS[2]``, read at every step.
+``make settings-reset-test`` runs the testbench on the RTL of releases 1.0 to
+2.2, where it must pass, and on release 1.0's RTL with one reset replaced by
+an empty statement, once for each of the six pending settings and once for
+the active map's valid bits, where it must fail.
 
 A directed testbench of the egress alone, ``tests/egress/egress_tb.sv``,
 holds ``bsc_egress`` of releases 1.2 and 2.0 to the port rules with a

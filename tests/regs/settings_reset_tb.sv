@@ -1,15 +1,31 @@
 `timescale 1ns/100fs
 
-// Pending settings across resets, seen at the ports of bsc through the register port alone.
-// The interface document's register map says that after a core reset every register and every
-// pending and active setting is 0, and the specification's Resets paragraph that a configuration
-// reset alone leaves the core's settings as they are. The testbench reads every pending setting
-// (MAP[0..7], LANE_STREAMS, LANE_SHIFT and LANE_BEAM of lanes 0 to 7) in these steps:
+// Settings across resets, seen at the ports of bsc. The interface document's register map says that
+// after a core reset every register and every pending and active setting is 0, and the
+// specification's Resets paragraph that a configuration reset alone leaves the core's settings as
+// they are. Through the register port alone, the testbench reads every pending setting (MAP[0..7],
+// LANE_STREAMS, LANE_SHIFT and LANE_BEAM of lanes 0 to 7) and STATUS in these steps:
 //   1. after the power-up reset: all 0, with an unknown bit counted as wrong;
 //   2. after writing every writable bit to 1: the written values, and 0 for lanes past LANES;
 //   3. after a core reset alone, with no access in flight: all 0;
 //   4. after writing a second pattern and a configuration reset alone: the second pattern;
 //   5. after a second core reset alone: all 0.
+// The active settings cannot be read. Of them, the map's valid bits show at the ports: an entry
+// that stayed valid through a core reset, its RU ID and beam ID cleared, would match a descriptor
+// with RU ID 0 and beam ID 0, which must be dropped as unmapped while every active entry is invalid.
+// So step 6 takes each map entry e in turn:
+//   6a. MAP[e] alone is written valid with a nonzero RU ID and beam ID and committed, which applies
+//       at once since no traffic has run since the last reset; CNT_UNMAPPED is cleared by a write,
+//       and STATUS reads 0;
+//   6b. a section of entry e's IDs and one of RU ID 0 and beam ID 0: CNT_UNMAPPED reads 1, so the
+//       entry is active and the count tells a found descriptor from an unmapped one;
+//   6c. a core reset alone, with the streams idle;
+//   6d. sections of RU ID 0 and beam ID 0, of entry e's old IDs, and of 0 and 0 again: CNT_UNMAPPED
+//       reads 3.
+// No output can show a missing reset of the other active fields (the map's RU IDs and beam IDs and
+// each lane's streams, shift and beam ID): with every valid bit cleared no descriptor is found and
+// no lane is fed, and the first commit's apply loads every active field from its pending copy.
+// The active page is STATUS[2], read in steps 1 to 6.
 // It ends with SETTINGS RESET PASS, or SETTINGS RESET FAIL and a failed assertion.
 module settings_reset_tb;
 
@@ -23,14 +39,24 @@ module settings_reset_tb;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam int SETTINGS = 32;            // 8 map entries, then 8 lanes of each lane register
+  localparam logic [15:0] ADDR_COMMIT = 16'h0002;
+  localparam logic [15:0] ADDR_UNMAPPED = 16'h0004;
+  localparam int ENTRIES = 8;
+  localparam int SAMPLES = 12;             // one PRB
+  localparam int STREAM_WAIT = 200;        // clk cycles for a transfer
+  localparam int SETTLE_CYCLES = 40;       // clk cycles from a section's last transfer to a read
 
   // PORTS
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        cfg_clk = 1'b0;
   logic        cfg_rst_n = 1'b1;
+  logic        ing_smp_valid = 1'b0;
   wire         ing_smp_ready;
+  logic [31:0] ing_smp_data = '0;
+  logic        ing_sec_valid = 1'b0;
   wire         ing_sec_ready;
+  logic [63:0] ing_sec_data = '0;
   wire         egr_valid;
   wire  [63:0] egr_data;
   wire  [31:0] egr_tag;
@@ -47,12 +73,12 @@ module settings_reset_tb;
     .rst_n         (rst_n),
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_rst_n),
-    .ing_smp_valid (1'b0),
+    .ing_smp_valid (ing_smp_valid),
     .ing_smp_ready (ing_smp_ready),
-    .ing_smp_data  (32'h0),
-    .ing_sec_valid (1'b0),
+    .ing_smp_data  (ing_smp_data),
+    .ing_sec_valid (ing_sec_valid),
     .ing_sec_ready (ing_sec_ready),
-    .ing_sec_data  (64'h0),
+    .ing_sec_data  (ing_sec_data),
     .egr_valid     (egr_valid),
     .egr_ready     (1'b1),
     .egr_data      (egr_data),
@@ -225,6 +251,85 @@ module settings_reset_tb;
       @(posedge cfg_clk);
   endtask
 
+  // ACTIVE MAP
+  function automatic logic [7:0] entry_ru(input int e);
+    return 8'h21 + 8'(e);
+  endfunction
+
+  function automatic logic [14:0] entry_beam(input int e);
+    return 15'h0300 + 15'(e * 15'h0111);
+  endfunction
+
+  // One section of one PRB (symbol 0, start PRB 0, slot 0, toggle 0) and its 12 samples, the two
+  // streams side by side
+  task automatic send_section(input logic [7:0] ru, input logic [14:0] beam);
+    logic [63:0] descriptor;
+    descriptor = '0;
+    descriptor[7:0] = ru;
+    descriptor[22:8] = beam;
+    descriptor[52:44] = 9'd1;
+    fork
+      begin
+        int waited;
+        @(posedge clk);
+        ing_sec_valid <= 1'b1;
+        ing_sec_data <= descriptor;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (ing_sec_ready !== 1'b1 && waited < STREAM_WAIT);
+        if (ing_sec_ready !== 1'b1) begin
+          lost++;
+          $display("descriptor %h not taken in %0d clk cycles", descriptor, STREAM_WAIT);
+        end
+        ing_sec_valid <= 1'b0;
+      end
+      begin
+        int waited;
+        @(posedge clk);
+        for (int k = 0; k < SAMPLES; k++) begin
+          ing_smp_valid <= 1'b1;
+          ing_smp_data <= {16'(k + 1), 16'(k + 1)};
+          waited = 0;
+          do begin
+            @(posedge clk);
+            waited++;
+          end while (ing_smp_ready !== 1'b1 && waited < STREAM_WAIT);
+          if (ing_smp_ready !== 1'b1) begin
+            lost++;
+            $display("sample %0d of descriptor %h not taken in %0d clk cycles", k, descriptor, STREAM_WAIT);
+          end
+        end
+        ing_smp_valid <= 1'b0;
+      end
+    join
+    repeat (SETTLE_CYCLES)
+      @(posedge clk);
+  endtask
+
+  task automatic check_active_map(input int e);
+    logic [31:0] value;
+    string step;
+    int wrong_before;
+    wrong_before = wrong;
+    step = $sformatf("MAP[%0d] committed", e);
+    access(1'b1, 16'h0010 + 16'(e), {1'b1, 8'h0, entry_beam(e), entry_ru(e)}, value);
+    access(1'b1, ADDR_COMMIT, 32'h0, value);
+    access(1'b1, ADDR_UNMAPPED, 32'h0, value);
+    expect_value(step, ADDR_STATUS, "STATUS", 32'h0);
+    send_section(entry_ru(e), entry_beam(e));
+    send_section(8'h0, 15'h0);
+    expect_value(step, ADDR_UNMAPPED, "CNT_UNMAPPED", 32'd1);
+    core_reset();
+    step = $sformatf("MAP[%0d] committed, core reset", e);
+    send_section(8'h0, 15'h0);
+    send_section(entry_ru(e), entry_beam(e));
+    send_section(8'h0, 15'h0);
+    expect_value(step, ADDR_UNMAPPED, "CNT_UNMAPPED", 32'd3);
+    $display("active map entry %0d: %0d of 3 reads as expected", e, 3 - (wrong - wrong_before));
+  endtask
+
   // SEQUENCE
   int lanes;
   logic [31:0] id;
@@ -261,13 +366,15 @@ module settings_reset_tb;
     check_settings("configuration reset", 2, lanes);
     core_reset();
     check_settings("second core reset", 0, lanes);
+    for (int e = 0; e < ENTRIES; e++)
+      check_active_map(e);
 
     $display("FIGURE settings_reset_reads %0d", reads);
     $display("FIGURE settings_reset_wrong %0d", wrong);
     $display("FIGURE settings_reset_lost %0d", lost);
     if (wrong > 0 || lost > 0) begin
       $display("SETTINGS RESET FAIL");
-      $fatal(1, "pending settings across resets");
+      $fatal(1, "settings across resets");
     end
     $display("SETTINGS RESET PASS");
     $finish;
