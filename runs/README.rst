@@ -438,3 +438,14 @@ Each record has the report lines, the cause, the fix and what went unchecked.
      - -
      - -
      - -
+   * - ``69-active-map-reset``
+     - The settings reset testbench with the active map's valid bits across
+       a core reset, seen in ``CNT_UNMAPPED``: passes on the RTL of releases
+       1.0 to 2.2, fails on each of seven planted faults, the reported fault
+       among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
